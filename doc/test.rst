@@ -1,0 +1,279 @@
+.. ============================================================================
+.. test.rst : Ossa-SBU test architecture and register map
+.. ============================================================================
+
+===================================
+Ossa-SBU Test and Register Map
+===================================
+
+1 Test architecture
+===================
+
+The unit has full scan with clock gating, 32 balanced chains at the boundary, a
+March C- memory BIST on all 48 macros, and an IEEE 1149.1 TAP that selects scan,
+starts BIST and reads its result. BIST can also be started and read over
+AXI4-Lite. BIST and TAP are written in RTL. All registers outside the TAP are
+scan flops, and the clock gates take scan_en as their test enable.
+
+2 TAP
+=====
+
+2.1 Instructions
+----------------
+
+The instruction register is 4 bits wide and loads 0b0001 in Capture-IR. A new
+instruction takes effect at Update-IR. The instructions are listed below.
+
+===========  ======  ====================  ===================================================
+Name         Code    Data register         Effect
+===========  ======  ====================  ===================================================
+IDCODE       0b0001  IDCODE, 32 bits       Default after a TAP reset
+SCAN         0b0010  BYPASS, 1 bit         test_mode = 1 while SCAN is the current instruction
+BIST_START   0b0011  BYPASS, 1 bit         Each Update-IR with this code requests one BIST run
+BIST_STATUS  0b0100  BIST_STATUS, 32 bits  Capture-DR loads the BIST_STATUS word (section 3.5)
+BYPASS       0b1111  BYPASS, 1 bit         Also selected by the codes not listed here
+===========  ======  ====================  ===================================================
+
+The BYPASS register captures 0. tdo changes on the falling edge of tck and is 0
+outside Shift-IR and Shift-DR. A TAP reset, by trst_n or through
+Test-Logic-Reset, sets the instruction to IDCODE and test_mode to 0. The
+controller state, the instruction and test_mode are cleared asynchronously by
+trst_n, and the TAP therefore also resets with tck stopped.
+
+2.2 IDCODE
+----------
+
+The IDCODE register captures 0x15B0_0001, laid out as below.
+
+=====  ======  ====================
+Bits   Value   Field
+=====  ======  ====================
+31:28  0x1     Version
+27:12  0x5B00  Part number
+11:1   0x000   Manufacturer
+0      1       Fixed by IEEE 1149.1
+=====  ======  ====================
+
+The manufacturer field is zero, which is not an assigned JEDEC code.
+
+3 BIST
+======
+
+3.1 Engines
+-----------
+
+Each partition has an engine for its 10 macros, and the top has one for
+its 8 macros. The top engine starts the four partition engines with its own
+run, through the partition boundary registers, and collects their results. A run is requested by writing
+BIST_CTRL over AXI4-Lite or by the BIST_START instruction. A request while a run
+is in progress is ignored. While the run lasts, bist_en holds the memory
+collars on their BIST ports. Its effect on the streams is given in the Interface
+document, section 7.2. BIST runs at 1.2 GHz in the bist mode.
+
+3.2 Macro numbers
+-----------------
+
+Each macro has a local number within its level and a global number that the
+report uses. Partition p, local macro m, has global number 10p + m, and top
+macro t has 40 + t. The numbers are listed below.
+
+=====  ===========  =========================  =================  ============
+Local  Level        Instance                   Cell               Global
+=====  ===========  =========================  =================  ============
+0      partition p  u_kv_store.u_kmem          fakeram_256x128    10p
+1      partition p  u_kv_store.u_vmem          fakeram_256x128    10p + 1
+2-5    partition p  u_dk_update.u_bank0 to 3   fakeram7_64x256    10p + 2 to 5
+6-9    partition p  u_dq_partial.u_file0 to 3  fakeregfile_64x64  10p + 6 to 9
+0      top          u_qmem                     fakeram_256x128    40
+1      top          u_domem                    fakeram_256x128    41
+2      top          u_lsemem                   fakeregfile_64x64  42
+3      top          u_coordmem                 fakeram_256x64     43
+4-7    top          u_dq_acc.u_bank0 to 3      fakeram7_64x256    44 to 47
+=====  ===========  =========================  =================  ============
+
+The partition instances are u_part0 to u_part3. Each wrapper names its kit
+macro u_ram.
+
+3.3 Algorithm
+-------------
+
+Each engine tests its macros one after another in ascending local number. Each
+macro gets March C- with a solid background and then March C- with a
+checkerboard background, one operation per cycle. The elements of March C- are
+listed below, where 0 stands for the background word and 1 for its complement.
+
+=======  =====  ==========
+Element  Order  Operations
+=======  =====  ==========
+M0       up     w0
+M1       up     r0, w1
+M2       up     r1, w0
+M3       down   r0, w1
+M4       down   r1, w0
+M5       up     r0
+=======  =====  ==========
+
+The solid background is the all-zeros word. In the checkerboard background bit
+b of the word at address a is (b + a) mod 2, so neighbouring bits of a word and
+the same bit of neighbouring words hold opposite values. A two-port register
+file is tested through its read and write ports at one address.
+
+3.4 Run length
+--------------
+
+March C- takes 10 operations per word. A macro of n words therefore takes 20n
+cycles with both backgrounds. A partition engine covers 256 + 256 + 4 x 64 + 4 x 64 =
+1,024 words in 20,480 cycles. The top engine covers 256 + 256 + 64 + 256 +
+4 x 64 = 1,088 words in 21,760 cycles, which sets the run at about 21,800 clk
+cycles or 18 us, plus a few cycles of pipeline per element.
+
+3.5 Registers
+-------------
+
+BIST is controlled by two AXI4-Lite registers, BIST_CTRL at 0x0C and
+BIST_STATUS at 0x10 (Interface, section 7.2). The TAP reads the same
+BIST_STATUS word. Its fields are listed below.
+
+=====  ========  ====================================================================
+Bits   Field     Content
+=====  ========  ====================================================================
+0      done      1 when the last run has ended
+1      fail      1 if any macro miscompared in the last run
+7:2    reserved  0
+13:8   macro     Global number of the failing macro, 0 to 47, and 0 without a failure
+15:14  reserved  0
+23:16  address   First failing address of that macro, and 0 without a failure
+31:24  reserved  0
+=====  ========  ====================================================================
+
+When several macros fail, the word names the lowest global macro number that
+failed, with that macro's first failing address in March order. The word reads
+0 while a run is in progress and is written once when the run ends. A core reset
+clears it. Writing 1 to BIST_CTRL bit 0 starts a run. BIST_CTRL reads 0.
+
+Each partition reports to the top engine on its ports: bist_done (held
+until the next start), bist_fail, bist_fail_macro (local number, 0 to 9) and
+bist_fail_addr (Interface, section 10.2).
+
+4 Scan architecture
+===================
+
+There are 32 chains at the boundary. Chain c starts at scan_in[c], runs through
+a segment of top flops placed under partition c / 8, then through segment
+c mod 8 of that partition (its scan_in[c mod 8] to scan_out[c mod 8]), and ends
+at scan_out[c]. The top's flops are split evenly over the 32 top segments and a
+partition's over its 8 segments.
+
+With N_top scan flops at the top and N_part in a partition, each chain holds
+N_top / 32 + N_part / 8 flops, rounded. The two rounded splits make chains differ
+by at most 2 flops, which is within the 2% limit for any chain of 100 flops or
+more. The delay lines alone put 8,832 flops into each partition at LANES = 8,
+so a chain has about 1,100 flops or more and the difference is about 0.2%.
+
+A lockup latch stands wherever a chain crosses a partition boundary, into and
+out of the partition, and wherever it passes between the clk and axi_clk
+branches. In test mode the divider is bypassed and axi_clk carries clk, but the
+two branches have different insertion delays, so the latch still holds shift
+safe at the fast corner. The chains are ordered by placement and stitched by the
+layout flow, and scan_out is tied to 0 in the RTL. The TAP and the macros are
+outside the chains.
+
+Shift runs with test_mode = 1 and scan_en = 1, and capture with test_mode = 1 and
+scan_en = 0, both with clk at 10 ns. In test mode the reset synchronizers are
+bypassed, and the patterns control the resets from rst_n and axi_rst_n.
+
+5 Fault coverage of March C-
+============================
+
+The fault models below are those of the lecture notes *Fault Modeling* by
+K.T. Tim Cheng (version 1.0), applied to the cells of a memory. A stuck-at
+cell follows the single stuck-at model (section "Single Stuck-At Faults"). A
+transition fault is a cell that cannot make a rising or a falling transition,
+tested like the gate transition fault by a write that creates the transition
+and a read that observes it (section "Transition Faults & Small Gate-Delay
+Faults"). A coupling fault between adjacent cells follows the bridging model, in
+which a short between adjacent lines gives them an AND or an OR of their values
+(section "Bridging Faults"). The notes list memory faults among the models in
+current practice (section "Summary: Fault Modeling").
+
+The coverage of the two passes is listed below. Inter-word means between cells
+of different words, and intra-word between two bits of one word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 40
+
+   * - Fault class
+     - Solid
+     - Checkerboard
+     - Reason
+   * - Stuck-at cell, bit line or data bit
+     - Detected
+     - Detected
+     - Every cell is read as 0 (M1, M3, M5) and as 1 (M2, M4).
+   * - Transition fault, rising or falling
+     - Detected
+     - Detected
+     - M1 and M3 write each cell from 0 to 1 and M2 and M4 read it, M2 and M4
+       write it back to 0 and M3 and M5 read it.
+   * - Address decoder faults
+     - Detected
+     - Detected
+     - No cell, several cells or a wrong cell for an address are found by the
+       ascending and descending read-then-write elements.
+   * - Inter-word coupling (inversion, idempotent, state), unlinked
+     - Detected
+     - Detected
+     - Every ordered pair of words sees the aggressor's transitions and states
+       in both orders of address.
+   * - Intra-word state coupling, bits of opposite parity, including every
+       pair of neighbouring bits
+     - Equal states
+     - Opposite states
+     - Solid holds the two bits equal and the checkerboard holds them opposite,
+       so the two passes together apply all four states to the pair.
+   * - Intra-word state coupling, bits of the same parity
+     - Equal states
+     - Equal states
+     - The two bits never hold opposite values. Not covered for the states
+       (0, 1) and (1, 0).
+   * - Intra-word inversion and idempotent coupling
+     - Not guaranteed
+     - Not guaranteed
+     - Aggressor and victim are written in the same operation, so the victim's
+       own write can mask the effect.
+   * - Linked coupling faults, data retention, read disturb, stuck-open cells
+     - Not targeted
+     - Not targeted
+     - March C- has no delay element and no repeated read, and it assumes
+       unlinked faults.
+   * - Two-port interaction in the register files
+     - Not targeted
+     - Not targeted
+     - Only one port operates in a cycle. A read and a write in the same cycle
+       are not applied.
+
+Adjacent-cell coupling is therefore covered between neighbouring words for
+unlinked faults and between neighbouring bits of a word for state coupling only. Which bits of
+a word are physical neighbours depends on the macro's column arrangement, which
+the fake SRAM views do not give, so the intra-word coverage is stated for
+neighbouring bit positions.
+
+6 Fault injection
+=================
+
+The testbench models of the four macro types read one fault plusarg,
+``+fault=M,A,B[,V]``, with the global macro number M (decimal, 0 to 47), the
+address A, the bit B and an optional value V (default 1). That bit of that word
+then reads V whatever was written, which is a stuck-at fault. A model finds its
+own global number from its instance path, because the four partitions are
+identical. A model used in a testbench of the partition alone takes p = 0.
+
+BIST must pass clean memories and must report a corrupted one by macro and
+address, on the RTL and on the final netlist. The testbench therefore corrupts
+one macro of each type in a partition and at the top, seven cases in all:
+fakeram_256x128, fakeram7_64x256 and fakeregfile_64x64 in a partition, and
+those three and fakeram_256x64 at the top. Each run checks that BIST_STATUS
+names exactly that global macro and address. Only stuck-at faults are injected,
+so the other fault classes of section 5 rest on the properties of the
+algorithm, not on simulation.
