@@ -1,0 +1,40 @@
+// ============================================================================
+// sram_64x256.sv : 64x256 single-port SRAM with BIST collar
+// ============================================================================
+
+module sram_64x256 (
+  input  logic         clk,
+  input  logic         bist_en,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [5:0]   bist_addr,
+  input  logic [255:0] bist_wdata
+);
+
+  logic         ram_ce;
+  logic         ram_we;
+  logic [5:0]   ram_addr;
+  logic [255:0] ram_wdata;
+
+  // BIST collar
+  assign ram_ce    = bist_en ? bist_ce    : ce;
+  assign ram_we    = bist_en ? bist_we    : we;
+  assign ram_addr  = bist_en ? bist_addr  : addr;
+  assign ram_wdata = bist_en ? bist_wdata : wdata;
+
+  // Kit macro
+  fakeram7_64x256 u_ram (
+    .clk     (clk),
+    .ce_in   (ram_ce),
+    .we_in   (ram_we),
+    .addr_in (ram_addr),
+    .wd_in   (ram_wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,35 @@
+// ============================================================================
+// rst_sync.sv : core and AXI reset synchronizers
+// ============================================================================
+
+module rst_sync (
+  input  logic clk,
+  input  logic axi_clk,
+  input  logic rst_n,
+  input  logic axi_rst_n,
+  input  logic test_mode,
+  output logic core_rst_n,
+  output logic axi_rst_sync_n
+);
+
+  logic core_synced_n;
+  logic axi_synced_n;
+
+  cell_reset_sync u_core_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (core_synced_n)
+  );
+
+  cell_reset_sync u_axi_sync (
+    .clk       (axi_clk),
+    .rst_in_n  (axi_rst_n),
+    .rst_out_n (axi_synced_n)
+  );
+
+  // Scan bypass
+  // In test_mode the raw ports drive the resets, so scan can control them
+  assign core_rst_n     = test_mode ? rst_n : core_synced_n;
+  assign axi_rst_sync_n = test_mode ? axi_rst_n : axi_synced_n;
+
+endmodule
