@@ -1,0 +1,68 @@
+// ============================================================================
+// stream_rx.sv : registered valid/ready receiver with small FIFO
+// ============================================================================
+
+module stream_rx #(
+  parameter int WIDTH = 256,
+  parameter int DEPTH = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data,
+  input  logic             out_pop
+);
+
+  localparam int PTR_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [PTR_W-1:0]            wr_ptr;
+  logic [PTR_W-1:0]            rd_ptr;
+  logic [PTR_W:0]              count;
+  logic [PTR_W:0]              count_next;
+  logic                        push;
+  logic                        pop;
+
+  assign push       = in_valid & in_ready;
+  assign pop        = out_pop & out_valid;
+  assign count_next = count + {{PTR_W{1'b0}}, push} - {{PTR_W{1'b0}}, pop};
+  assign out_valid  = (count != '0);
+  assign out_data   = entry[rd_ptr];
+
+  // Pointers and ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ptr   <= '0;
+      rd_ptr   <= '0;
+      count    <= '0;
+      in_ready <= 1'b0;
+    end else begin
+      if (push) begin
+        wr_ptr <= wr_ptr + 1'b1;
+      end
+      if (pop) begin
+        rd_ptr <= rd_ptr + 1'b1;
+      end
+      count    <= count_next;
+      in_ready <= (count_next < DEPTH[PTR_W:0]);
+    end
+  end
+
+  // Port data straight into the entries
+  // The free entry under wr_ptr loads the port whenever ready is high, so
+  // in_valid steers only the pointers and never the wide data enables.
+  always_ff @(posedge clk) begin
+    if (in_ready) begin
+      entry[wr_ptr] <= in_data;
+    end
+  end
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!rst_n) out_pop |-> out_valid)
+    else $error("stream_rx: pop of an empty FIFO");
+`endif
+
+endmodule
