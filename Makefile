@@ -1,0 +1,212 @@
+# ============================================================================
+# Makefile : Ossa-SBU partition and top, from RTL to placed views
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+BUILD     := build
+PYTHON    ?= python3
+OPENROAD  ?= openroad
+
+include flow/asap7.mk
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all part top counts images check-floorplan check-floorplan-part check-floorplan-top \
+    check-floorplan-case clean-part clean-top FORCE
+
+all: part top
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+COMMON_PKGS := rtl/common/sbu_pkg.sv rtl/common/sbu_exp_table_pkg.sv
+COMMON_RTL  := $(COMMON_PKGS) $(filter-out $(COMMON_PKGS),$(sort $(wildcard rtl/common/*.sv)))
+PART_RTL    := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
+TOP_PKGS    := $(sort $(wildcard rtl/top/*_pkg.sv))
+TOP_RTL     := $(PART_RTL) $(TOP_PKGS) $(filter-out $(TOP_PKGS),$(sort $(wildcard rtl/top/*.sv)))
+
+PART_SDC := constraints/sbu_part_func.sdc
+TOP_SDC  := constraints/sbu_func.sdc
+
+PART := $(BUILD)/sbu_part
+TOP  := $(BUILD)/sbu
+
+LAYOUT_COMMON := flow/common.tcl flow/asap7.mk tools/tools.mk
+FLOORPLAN_SCRIPTS = flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl \
+    flow/settings_sbu_part.tcl flow/settings_sbu.tcl $(LAYOUT_COMMON)
+
+$(PART) $(TOP):
+	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Partition: synthesis
+# ----------------------------------------------------------------------------
+
+PART_MACRO_LIBS := $(call macro_libs,$(PART_MACROS))
+PART_MACRO_LEFS := $(call macro_lefs,$(PART_MACROS))
+
+$(PART)/synth.stamp: FORCE | $(PART)
+	@$(PYTHON) flow/stamp.py $@ $(PART_RTL) tools/synth.tcl $(PART_SDC) flow/asap7.mk \
+	  -- "$(SLOW_CELL_LIBS) $(PART_MACRO_LIBS) $(DONT_USE)"
+
+$(PART)/synth.v: $(PART)/synth.stamp
+	$(call run_synth,sbu_part,$(PART_RTL),$(PART_SDC),,$(PART_MACRO_LIBS),$(PART_MACRO_LEFS))
+	$(PYTHON) flow/count_cells.py $@ --level sbu_part --json $(PART)/synth_counts.json
+
+# ----------------------------------------------------------------------------
+# Partition: floorplan, power grid and scan swap
+# ----------------------------------------------------------------------------
+
+PART_LAYOUT_ENV = SDC_FILE=$(PART_SDC) CELL_LIBS="$(SLOW_CELL_LIBS)" \
+    MACRO_LIBS="$(PART_MACRO_LIBS)" MACRO_LEFS="$(PART_MACRO_LEFS)"
+
+$(PART)/floorplan.stamp: $(PART)/synth.v FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(FLOORPLAN_SCRIPTS) flow/pdn_sbu_part.tcl $(PART_SDC)
+
+$(PART)/floorplan.odb: $(PART)/floorplan.stamp
+	$(PYTHON) flow/floorplan.py --level sbu_part --netlist $(PART)/synth.v \
+	  --lef $(CELL_LEFS) $(PART_MACRO_LEFS) \
+	  --part-settings flow/settings_sbu_part.tcl --top-settings flow/settings_sbu.tcl \
+	  --tcl $(PART)/floorplan_macros.tcl --pins-tcl $(PART)/floorplan_pins.tcl \
+	  --json $(PART)/floorplan.json
+	$(call run_layout,sbu_part,flow/floorplan.tcl,floorplan.log,$(PART_LAYOUT_ENV))
+
+# ----------------------------------------------------------------------------
+# Partition: placement
+# ----------------------------------------------------------------------------
+
+$(PART)/place.stamp: $(PART)/floorplan.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/place.tcl tools/hooks/place.tcl $(LAYOUT_COMMON) \
+	  flow/settings_sbu_part.tcl $(PART_SDC)
+
+$(PART)/place.odb: $(PART)/place.stamp
+	$(call run_layout,sbu_part,flow/place.tcl,place.log,$(PART_LAYOUT_ENV))
+
+# ----------------------------------------------------------------------------
+# Partition: abstract and timing views
+# ----------------------------------------------------------------------------
+
+PART_VIEWS := $(PART)/sbu_part.lef $(PART)/sbu_part_slow.lib $(PART)/sbu_part_fast.lib \
+    $(PART)/sbu_part_typ.lib
+VIEW_ENV = $(PART_LAYOUT_ENV) SBU_VIEW_SDC=1
+
+$(PART)/abstract.stamp: $(PART)/place.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/abstract.tcl $(LAYOUT_COMMON) $(PART_SDC)
+
+# Each corner's view comes from a session of its own, because a session with
+# several corners gives every view the slow clock-to-output.
+$(PART)/sbu_part.lef: $(PART)/abstract.stamp
+	$(call run_layout,sbu_part,flow/abstract.tcl,abstract_slow.log,$(VIEW_ENV) VIEW_CORNER=slow)
+	$(call run_layout,sbu_part,flow/abstract.tcl,abstract_fast.log,\
+	  $(VIEW_ENV) VIEW_CORNER=fast CELL_LIBS="$(FAST_CELL_LIBS)")
+	$(call run_layout,sbu_part,flow/abstract.tcl,abstract_typ.log,\
+	  $(VIEW_ENV) VIEW_CORNER=typ CELL_LIBS="$(TYP_CELL_LIBS)")
+
+$(filter %.lib,$(PART_VIEWS)): $(PART)/sbu_part.lef
+
+part: $(PART_VIEWS) $(PART)/sbu_part.png
+
+# ----------------------------------------------------------------------------
+# Top: synthesis with the partitions as black boxes
+# ----------------------------------------------------------------------------
+
+TOP_MACRO_LIBS := $(call macro_libs,$(TOP_MACROS))
+TOP_MACRO_LEFS := $(call macro_lefs,$(TOP_MACROS))
+
+$(TOP)/synth.stamp: FORCE | $(TOP)
+	@$(PYTHON) flow/stamp.py $@ $(TOP_RTL) tools/synth.tcl $(TOP_SDC) flow/asap7.mk \
+	  -- "$(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(DONT_USE)"
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call run_synth,sbu,$(TOP_RTL),$(TOP_SDC),sbu_part,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
+	$(PYTHON) flow/count_cells.py $@ --level sbu --json $(TOP)/synth_counts.json
+
+# ----------------------------------------------------------------------------
+# Top: floorplan, power grid and scan swap
+# ----------------------------------------------------------------------------
+
+TOP_LAYOUT_ENV = SDC_FILE=$(TOP_SDC) CELL_LIBS="$(SLOW_CELL_LIBS)" \
+    MACRO_LIBS="$(TOP_MACRO_LIBS) $(PART)/sbu_part_slow.lib" \
+    MACRO_LEFS="$(TOP_MACRO_LEFS) $(PART)/sbu_part.lef"
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(PART_VIEWS) FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(PART_VIEWS) $(FLOORPLAN_SCRIPTS) flow/pdn_sbu.tcl $(TOP_SDC)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(PYTHON) flow/floorplan.py --level sbu --netlist $(TOP)/synth.v \
+	  --lef $(CELL_LEFS) $(TOP_MACRO_LEFS) $(PART)/sbu_part.lef \
+	  --part-settings flow/settings_sbu_part.tcl --top-settings flow/settings_sbu.tcl \
+	  --tcl $(TOP)/floorplan_macros.tcl --pins-tcl $(TOP)/floorplan_pins.tcl \
+	  --json $(TOP)/floorplan.json
+	$(call run_layout,sbu,flow/floorplan.tcl,floorplan.log,$(TOP_LAYOUT_ENV))
+
+# ----------------------------------------------------------------------------
+# Top: placement
+# ----------------------------------------------------------------------------
+
+$(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/place.tcl tools/hooks/place.tcl $(LAYOUT_COMMON) \
+	  flow/settings_sbu.tcl $(TOP_SDC)
+
+$(TOP)/place.odb: $(TOP)/place.stamp
+	$(call run_layout,sbu,flow/place.tcl,place.log,$(TOP_LAYOUT_ENV))
+
+top: $(TOP)/place.odb $(TOP)/sbu.png
+
+# ----------------------------------------------------------------------------
+# Pictures, counts and checks
+# ----------------------------------------------------------------------------
+
+# The pictures are drawn by the open tool from the placed DEF.
+define draw_image
+	@echo "picture: $(1)"
+	@LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	MACRO_LEFS="$(2)" QT_QPA_PLATFORM=offscreen \
+	  timeout 600 $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(BUILD)/$(1)/image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/image.log; exit 1; }
+endef
+
+$(PART)/sbu_part.png: $(PART)/place.odb flow/image.tcl
+	$(call draw_image,sbu_part,$(PART_MACRO_LEFS))
+
+$(TOP)/sbu.png: $(TOP)/place.odb flow/image.tcl
+	$(call draw_image,sbu,$(TOP_MACRO_LEFS) $(PART)/sbu_part.lef)
+
+images: $(PART)/sbu_part.png $(TOP)/sbu.png
+
+counts: $(PART)/synth.v $(TOP)/synth.v
+
+check-floorplan: check-floorplan-part check-floorplan-top
+
+check-floorplan-part: $(PART)/place.odb
+	$(PYTHON) flow/check_floorplan.py --level sbu_part --def $(PART)/place.def \
+	  --lef $(CELL_LEFS) $(PART_MACRO_LEFS) \
+	  --settings flow/settings_sbu_part.tcl --top-settings flow/settings_sbu.tcl \
+	  --limits signoff/sbu_part.limits.toml
+
+check-floorplan-top: $(TOP)/place.odb
+	$(PYTHON) flow/check_floorplan.py --level sbu --def $(TOP)/place.def \
+	  --lef $(CELL_LEFS) $(TOP_MACRO_LEFS) $(PART)/sbu_part.lef \
+	  --settings flow/settings_sbu.tcl --top-settings flow/settings_sbu.tcl \
+	  --limits signoff/sbu.limits.toml
+
+# The floorplan check must reject a partition with a macro turned by 90 degrees.
+FLOORPLAN_CASE := tests/cases/floorplan_rotated_macro
+
+check-floorplan-case: | $(PART)
+	! $(PYTHON) flow/check_floorplan.py --level sbu_part --def $(FLOORPLAN_CASE)/sbu_part.def \
+	  --lef $(CELL_LEFS) $(PART_MACRO_LEFS) \
+	  --settings flow/settings_sbu_part.tcl --top-settings flow/settings_sbu.tcl \
+	  --limits signoff/sbu_part.limits.toml --checks keepout,pins,orientation,layers \
+	  > $(BUILD)/floorplan_case.log
+	grep -qxF -f $(FLOORPLAN_CASE)/expect.txt $(BUILD)/floorplan_case.log
+
+clean-part:
+	rm -rf $(PART)
+
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:

@@ -1,0 +1,49 @@
+# ============================================================================
+# floorplan.tcl : outline, macros, pins, taps, power grid, scan swap
+# ============================================================================
+
+source flow/common.tcl
+
+read_verilog $stage_dir/synth.v
+link_design $level
+read_sdc $::env(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Outline and macros
+# ----------------------------------------------------------------------------
+
+source $stage_dir/floorplan_macros.tcl
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+source $stage_dir/floorplan_pins.tcl
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance \
+    -tapcell_master $::env(TAP_CELL) \
+    -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $macro_halo \
+    -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+source flow/pdn_$level.tcl
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+source flow/scan_swap.tcl
+
+run_hook floorplan
+
+write_db $stage_dir/floorplan.odb
+write_def $stage_dir/floorplan.def
