@@ -5,6 +5,14 @@
 package sbu_pkg;
 
   // --------------------------------------------------------------------------
+  // Lanes per partition
+  // --------------------------------------------------------------------------
+
+  // Set to 4 by trial synthesis of the partition. Every unit is written for
+  // 4 and 8, and the top and the partition both take this value.
+  localparam int LANES = 4;
+
+  // --------------------------------------------------------------------------
   // Arithmetic latencies
   // --------------------------------------------------------------------------
 

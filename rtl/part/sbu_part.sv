@@ -5,7 +5,7 @@
 module sbu_part
   import sbu_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = sbu_pkg::LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

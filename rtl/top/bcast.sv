@@ -70,6 +70,11 @@ module bcast (
   // Source and centre stages
   // --------------------------------------------------------------------------
 
+  // The source stage is placed at the west end of the strip next to the row
+  // register, and the centre stage at the middle of the strip (x = 258 um).
+  // With the stage under each partition, no wire of the bus exceeds about
+  // 220 um, and every partition sees the same depth.
+
   logic [SHARED_W-1:0] src_shared;
   logic                src_slot;
   logic                src_tile;

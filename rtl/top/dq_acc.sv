@@ -3,8 +3,10 @@
 // ============================================================================
 
 module dq_acc
-  import sbu_pkg::*;
+  import sbu_pkg::FP_ADD_LAT;
+  import sbu_pkg::fp32_t;
 #(
+  parameter int LANES     = 8,
   parameter int RES_DEPTH = 16
 ) (
   input  logic                        clk,
@@ -31,6 +33,12 @@ module dq_acc
   output logic [3:0][255:0]           bank_rdata
 );
 
+  if (LANES != 8 && LANES != 4) begin : g_lanes_check
+    $error("dq_acc: LANES must be 8 or 4");
+  end
+
+  localparam int HALVES = 8 / LANES;
+
   // --------------------------------------------------------------------------
   // Input registers
   // --------------------------------------------------------------------------
@@ -49,24 +57,70 @@ module dq_acc
 
   always_ff @(posedge clk) begin
     in_kind <= pq_kind;
-    in_data <= pq_data;
+  end
+
+  // At LANES = 4 the high half of a partial word drops into the low half in
+  // the cycle after its capture, so the adders read the low lanes only. This
+  // relies on a partial word arriving at most every second cycle.
+  for (genvar p = 0; p < 4; p++) begin : g_input
+    if (HALVES == 1) begin : g_full
+      always_ff @(posedge clk) begin
+        in_data[p] <= pq_data[p];
+      end
+    end else begin : g_half
+      always_ff @(posedge clk) begin
+        in_data[p][255:128] <= pq_data[p][255:128];
+        in_data[p][127:0]   <= pq_valid[p] ? pq_data[p][127:0] : in_data[p][255:128];
+      end
+    end
+  end
+
+  // Lanes at the adders
+  logic partial_in;
+  logic lane_valid;
+  logic lane_last;
+
+  assign partial_in = in_valid[0] && !in_kind[0];
+
+  if (HALVES == 1) begin : g_one_part
+    assign lane_valid = partial_in;
+    assign lane_last  = 1'b1;
+  end else begin : g_two_parts
+    logic high_half;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        high_half <= 1'b0;
+      end else begin
+        high_half <= partial_in;
+      end
+    end
+
+    assign lane_valid = partial_in || high_half;
+    assign lane_last  = high_half;
   end
 
   // --------------------------------------------------------------------------
   // Four-input sum, (P0 + P1) + (P2 + P3)
   // --------------------------------------------------------------------------
 
-  localparam int SUM_LAT = 2 * FP_ADD_LAT;
+  // Placement: each input register under its partition, at the edge that
+  // faces the partner partition, P0 + P1 in the channel between u_part0 and
+  // u_part1, P2 + P3 between u_part2 and u_part3, west_stage at the middle of
+  // the strip (x = 258 um), east_stage next to P2 + P3, and the final add and
+  // dk_data beside the banks. Every wire of the bus then stays within about
+  // 200 um, and every partition sees the same depth.
+  localparam int SUM_LAT = 2 * FP_ADD_LAT + 1;
 
-  fp32_t [7:0] sum01;
-  fp32_t [7:0] sum23;
-  fp32_t [7:0] sum;
-  logic  [SUM_LAT-1:0] sum_pipe;
-  logic  partial_in;
+  fp32_t [LANES-1:0]   sum01;
+  fp32_t [LANES-1:0]   sum23;
+  fp32_t [LANES-1:0]   sum;
+  logic  [255:0]       west_stage;
+  logic  [255:0]       east_stage;
+  logic  [SUM_LAT-1:0] sum_valid_pipe;
+  logic  [SUM_LAT-1:0] sum_last_pipe;
 
-  assign partial_in = in_valid[0] && !in_kind[0];
-
-  for (genvar k = 0; k < 8; k++) begin : g_lane
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
     fp32_add u_add01 (
       .clk (clk),
       .a   (in_data[0][32*k +: 32]),
@@ -83,18 +137,85 @@ module dq_acc
 
     fp32_add u_add (
       .clk (clk),
-      .a   (sum01[k]),
-      .b   (sum23[k]),
+      .a   (west_stage[32*k +: 32]),
+      .b   (east_stage[32*k +: 32]),
       .y   (sum[k])
     );
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sum_pipe <= '0;
+      sum_valid_pipe <= '0;
     end else begin
-      sum_pipe <= {sum_pipe[SUM_LAT-2:0], partial_in};
+      sum_valid_pipe <= {sum_valid_pipe[SUM_LAT-2:0], lane_valid};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_last_pipe <= {sum_last_pipe[SUM_LAT-2:0], lane_last};
+  end
+
+  // Whole words
+  logic         sum_valid;
+  logic         sum_last;
+  logic [255:0] sum_word;
+
+  assign sum_valid = sum_valid_pipe[SUM_LAT-1];
+  assign sum_last  = sum_last_pipe[SUM_LAT-1];
+
+  if (HALVES == 1) begin : g_word_full
+    assign sum_word = sum;
+  end else begin : g_word_halves
+    fp32_t [LANES-1:0] sum_low;
+
+    always_ff @(posedge clk) begin
+      if (sum_valid && !sum_last) begin
+        sum_low <= sum;
+      end
+    end
+
+    assign sum_word = {sum, sum_low};
+  end
+
+  // --------------------------------------------------------------------------
+  // Bus stages and dK words
+  // --------------------------------------------------------------------------
+
+  // Each stage carries either the pair sum of its side or a dK word, which
+  // never meet because the readout starts only after the drain. dK words
+  // come from one partition at a time and pass unchanged.
+  logic         dk_west_valid;
+  logic         dk_east_valid;
+  logic         dk_valid;
+  logic [255:0] dk_data;
+  logic [3:0]   dk_in;
+
+  assign dk_in = in_valid & in_kind;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dk_west_valid <= 1'b0;
+      dk_east_valid <= 1'b0;
+      dk_valid      <= 1'b0;
+    end else begin
+      dk_west_valid <= dk_in[0] || dk_in[1];
+      dk_east_valid <= dk_in[2] || dk_in[3];
+      dk_valid      <= dk_west_valid || dk_east_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dk_in[0] || dk_in[1]) begin
+      west_stage <= dk_in[1] ? in_data[1] : in_data[0];
+    end else begin
+      west_stage <= 256'(sum01);
+    end
+    if (dk_in[2] || dk_in[3]) begin
+      east_stage <= dk_in[3] ? in_data[3] : in_data[2];
+    end else begin
+      east_stage <= 256'(sum23);
+    end
+    dk_data <= dk_east_valid ? east_stage : west_stage;
   end
 
   // --------------------------------------------------------------------------
@@ -106,17 +227,15 @@ module dq_acc
   // way, so the banks double as the readout buffer and the partitions can be
   // read at full rate against a stalled result stream.
   logic         partial_write;
-  logic         dk_valid;
-  logic [255:0] dk_data;
   logic         write_valid;
   logic [255:0] write_data;
   logic [2:0]   write_word;
   logic [5:0]   rows_written;
   logic [31:0]  row_is_dk;
 
-  assign partial_write = sum_pipe[SUM_LAT-1];
+  assign partial_write = sum_valid && sum_last;
   assign write_valid   = partial_write || dk_valid;
-  assign write_data    = dk_valid ? dk_data : sum;
+  assign write_data    = dk_valid ? dk_data : sum_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,7 +296,15 @@ module dq_acc
     read_kind_q <= row_is_dk[read_row[4:0]];
   end
 
-  assign dk_read = read_valid && row_is_dk[read_row[4:0]];
+  // The credit return crosses the strip to the scheduler, so it leaves from
+  // a register. The scheduler only sees its credits back a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dk_read <= 1'b0;
+    end else begin
+      dk_read <= read_valid && row_is_dk[read_row[4:0]];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Banks
@@ -255,18 +382,6 @@ module dq_acc
   // Result FIFO push
   // --------------------------------------------------------------------------
 
-  // dK words come from one partition at a time and pass unchanged.
-  always_comb begin
-    dk_valid = 1'b0;
-    dk_data  = '0;
-    for (int p = 0; p < 4; p++) begin
-      if (in_valid[p] && in_kind[p]) begin
-        dk_valid = 1'b1;
-        dk_data  = dk_data | in_data[p];
-      end
-    end
-  end
-
   assign push_valid = read_pending;
   assign push_kind  = read_kind_q;
   assign push_data  = bank_rdata[read_bank_q];
@@ -288,6 +403,11 @@ module dq_acc
 
   assert property (@(posedge clk) disable iff (!rst_n) !(partial_write && dk_valid))
     else $error("dq_acc: dQ partial and dK word meet at the banks");
+
+  if (HALVES > 1) begin : g_rate_check
+    assert property (@(posedge clk) disable iff (!rst_n) (partial_flags != 4'd0) |=> (pq_valid == 4'd0))
+      else $error("dq_acc: partition words in two successive cycles after a partial word");
+  end
 
 `endif
 

@@ -17,7 +17,7 @@ module res_out #(
   // Row and tile events from the scheduler
   input  logic                       tile_start,
   input  logic                       row_retire,
-  input  logic [15:0]                row_coords,
+  input  logic [11:0]                row_coords,
 
   // Result stream
   output logic                       res_valid,
@@ -132,12 +132,12 @@ module res_out #(
 
   // A row's coordinates count as retired when its dQ record has left, so the
   // per-row counts wait here in issue order.
-  logic [31:0][15:0] retire_count;
+  logic [31:0][11:0] retire_count;
   logic [4:0]        retire_wr;
   logic [4:0]        retire_rd;
   logic              retire_push;
-  logic [15:0]       retire_value;
-  logic [15:0]       retire_add;
+  logic [11:0]       retire_value;
+  logic [11:0]       retire_add;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,7 +175,7 @@ module res_out #(
         retire_rd <= retire_rd + 5'd1;
         row_count <= row_count + 32'd1;
       end
-      coord_count <= coord_count + {16'd0, retire_add};
+      coord_count <= coord_count + {20'd0, retire_add};
     end
   end
 
@@ -187,9 +187,9 @@ module res_out #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retire_add <= 16'd0;
+      retire_add <= 12'd0;
     end else begin
-      retire_add <= record_sent ? retire_count[retire_rd] : 16'd0;
+      retire_add <= record_sent ? retire_count[retire_rd] : 12'd0;
     end
   end
 

@@ -3,8 +3,12 @@
 // ============================================================================
 
 module row_in
-  import sbu_pkg::*;
-(
+  import sbu_pkg::BF_MUL_LAT;
+  import sbu_pkg::FP_ADD_LAT;
+  import sbu_pkg::fp32_t;
+#(
+  parameter int LANES = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -34,6 +38,14 @@ module row_in
   output logic [5:0]   lsemem_waddr,
   output logic [63:0]  lsemem_wdata
 );
+
+  if (LANES != 8 && LANES != 4) begin : g_lanes_check
+    $error("row_in: LANES must be 8 or 4");
+  end
+
+  // The D products take LANES elements a cycle, so a do beat is taken every
+  // 8 / LANES cycles.
+  localparam int HALVES = 8 / LANES;
 
   // --------------------------------------------------------------------------
   // Input FIFO
@@ -76,6 +88,7 @@ module row_in
   logic       dd_held;
   logic       lse_write;
   logic [2:0] do_word;
+  logic       dot_ready;
 
   assign ring_used   = rows_started - rows_released;
   assign is_q_beat   = (beat_index < 4'd4);
@@ -87,7 +100,7 @@ module row_in
   assign ring_free = (beat_index != 4'd0) || (ring_used < 6'd32);
 
   assign q_take   = beat_valid && is_q_beat && ring_free;
-  assign do_write = beat_valid && is_do_beat && !ring_read;
+  assign do_write = beat_valid && is_do_beat && !ring_read && dot_ready;
   assign lse_take = beat_valid && is_lse_beat && !lse_held;
   assign beat_pop = q_take || do_write || lse_take;
 
@@ -145,16 +158,12 @@ module row_in
 
   // Operand register
   // The FIFO read mux and a 16-bit product do not fit one cycle together.
+  // At LANES = 4 the high elements drop into the low half in the cycle after
+  // the capture, and the products read the low half only.
   logic [127:0] dot_o;
   logic [127:0] dot_do;
   logic         dot_valid;
-
-  always_ff @(posedge clk) begin
-    if (do_write) begin
-      dot_o  <= beat_data[127:0];
-      dot_do <= beat_data[255:128];
-    end
-  end
+  logic         part_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,109 +173,199 @@ module row_in
     end
   end
 
-  // Word products
-  fp32_t [7:0] product;
+  if (HALVES == 1) begin : g_full_word
+    always_ff @(posedge clk) begin
+      if (do_write) begin
+        dot_o  <= beat_data[127:0];
+        dot_do <= beat_data[255:128];
+      end
+    end
 
-  for (genvar k = 0; k < 8; k++) begin : g_product
+    assign dot_ready  = 1'b1;
+    assign part_valid = dot_valid;
+  end else begin : g_half_word
+    logic high_half;
+
+    always_ff @(posedge clk) begin
+      if (do_write) begin
+        dot_o  <= beat_data[127:0];
+        dot_do <= beat_data[255:128];
+      end else begin
+        dot_o[63:0]  <= dot_o[127:64];
+        dot_do[63:0] <= dot_do[127:64];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        high_half <= 1'b0;
+      end else begin
+        high_half <= dot_valid;
+      end
+    end
+
+    assign dot_ready  = !dot_valid;
+    assign part_valid = dot_valid || high_half;
+  end
+
+  // Products of the lanes
+  // node[LANES + i] = node[2i] + node[2i + 1] builds levels 1 to log2(LANES)
+  // of the tree in index order, with node[2 LANES - 2] as the part sum.
+  fp32_t [2*LANES-2:0] node;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_product
     bf16_prod u_prod (
       .clk (clk),
       .a   (dot_o[16*k +: 16]),
       .b   (dot_do[16*k +: 16]),
-      .y   (product[k])
+      .y   (node[k])
     );
   end
 
-  // Word sum, levels 1 to 3
-  fp32_t [3:0] level1;
-  fp32_t [1:0] level2;
-  fp32_t       word_sum;
-
-  for (genvar k = 0; k < 4; k++) begin : g_level1
+  for (genvar i = 0; i < LANES - 1; i++) begin : g_node
     fp32_add u_add (
       .clk (clk),
-      .a   (product[2*k]),
-      .b   (product[2*k+1]),
-      .y   (level1[k])
+      .a   (node[2*i]),
+      .b   (node[2*i+1]),
+      .y   (node[LANES+i])
     );
   end
 
-  for (genvar k = 0; k < 2; k++) begin : g_level2
-    fp32_add u_add (
-      .clk (clk),
-      .a   (level1[2*k]),
-      .b   (level1[2*k+1]),
-      .y   (level2[k])
-    );
-  end
+  // Part sum valid
+  localparam int PART_LEVELS = $clog2(LANES);
+  localparam int PART_LAT    = BF_MUL_LAT + PART_LEVELS * FP_ADD_LAT;
 
-  fp32_add u_level3 (
-    .clk (clk),
-    .a   (level2[0]),
-    .b   (level2[1]),
-    .y   (word_sum)
-  );
-
-  // Word sum valid
-  localparam int WORD_LAT = BF_MUL_LAT + 3 * FP_ADD_LAT;
-
-  logic [WORD_LAT-1:0] word_pipe;
+  logic [PART_LAT-1:0] part_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_pipe <= '0;
+      part_pipe <= '0;
     end else begin
-      word_pipe <= {word_pipe[WORD_LAT-2:0], dot_valid};
+      part_pipe <= {part_pipe[PART_LAT-2:0], part_valid};
     end
   end
 
-  // Levels 4 to 6 pair consecutive sums in arrival order
-  logic  [2:0] pair_odd;
-  logic  [2:0] pair_in_valid;
-  fp32_t [2:0] pair_in;
-  fp32_t [2:0] pair_even;
-  fp32_t [2:0] pair_sum;
-  logic  [FP_ADD_LAT-1:0] pair_pipe [3];
+  // Level 0 of the pairs
+  localparam int PAIR_LEVELS = 6 - PART_LEVELS;
 
-  assign pair_in_valid[0] = word_pipe[WORD_LAT-1];
-  assign pair_in[0]       = word_sum;
+  logic                   part_out_valid;
+  fp32_t                  part_out;
+  logic                   first_odd;
+  fp32_t                  first_even;
+  fp32_t                  first_sum;
+  logic  [FP_ADD_LAT-1:0] first_pipe;
 
-  for (genvar level = 0; level < 3; level++) begin : g_pair
-    fp32_add u_add (
-      .clk (clk),
-      .a   (pair_even[level]),
-      .b   (pair_in[level]),
-      .y   (pair_sum[level])
-    );
+  assign part_out_valid = part_pipe[PART_LAT-1];
+  assign part_out       = node[2*LANES-2];
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        pair_odd[level]  <= 1'b0;
-        pair_pipe[level] <= '0;
-      end else begin
-        if (pair_in_valid[level]) begin
-          pair_odd[level] <= ~pair_odd[level];
-        end
-        pair_pipe[level] <= {pair_pipe[level][FP_ADD_LAT-2:0], pair_in_valid[level] & pair_odd[level]};
+  fp32_add u_first_pair (
+    .clk (clk),
+    .a   (first_even),
+    .b   (part_out),
+    .y   (first_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_odd  <= 1'b0;
+      first_pipe <= '0;
+    end else begin
+      if (part_out_valid) begin
+        first_odd <= ~first_odd;
       end
+      first_pipe <= {first_pipe[FP_ADD_LAT-2:0], part_out_valid && first_odd};
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (pair_in_valid[level] && !pair_odd[level]) begin
-        pair_even[level] <= pair_in[level];
+  always_ff @(posedge clk) begin
+    if (part_out_valid && !first_odd) begin
+      first_even <= part_out;
+    end
+  end
+
+  // Levels 1 and up share one adder, behind an operand register
+  // A level-0 sum and a shared sum can arrive in one cycle, but never both as
+  // the second of a pair. Level-0 pairs close at least four cycles apart,
+  // more than the shared adder's SHARED_LAT, and the q and lse beats between
+  // two rows keep the last pair of a row clear of the next row.
+  localparam int SHARED_LAT = FP_ADD_LAT + 1;
+
+  if (SHARED_LAT >= 4) begin : g_shared_check
+    $error("row_in: the shared pair adder needs FP_ADD_LAT of 2 or less");
+  end
+
+  logic  [PAIR_LEVELS-1:1] upper_odd;
+  fp32_t [PAIR_LEVELS-1:1] upper_even;
+  logic                    low_valid;
+  logic                    high_valid;
+  logic  [1:0]             high_level;
+  logic                    issue_low;
+  logic                    issue_high;
+  logic                    issue;
+  logic  [1:0]             issue_level;
+  fp32_t                   issue_b;
+  fp32_t                   shared_sum;
+  fp32_t                   shared_a;
+  fp32_t                   shared_b;
+  logic  [SHARED_LAT-1:0]  shared_pipe;
+  logic  [1:0]             shared_level [SHARED_LAT];
+  logic  [1:0]             out_level;
+
+  assign out_level   = shared_level[SHARED_LAT-1];
+  assign low_valid   = first_pipe[FP_ADD_LAT-1];
+  assign high_valid  = shared_pipe[SHARED_LAT-1] && (out_level != 2'(PAIR_LEVELS - 1));
+  assign high_level  = out_level + 2'd1;
+  assign issue_low   = low_valid && upper_odd[1];
+  assign issue_high  = high_valid && upper_odd[high_level];
+  assign issue       = issue_low || issue_high;
+  assign issue_level = issue_low ? 2'd1 : high_level;
+  assign issue_b     = issue_low ? first_sum : shared_sum;
+
+  always_ff @(posedge clk) begin
+    shared_a <= upper_even[issue_level];
+    shared_b <= issue_b;
+  end
+
+  fp32_add u_shared_pair (
+    .clk (clk),
+    .a   (shared_a),
+    .b   (shared_b),
+    .y   (shared_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upper_odd   <= '0;
+      shared_pipe <= '0;
+    end else begin
+      if (low_valid) begin
+        upper_odd[1] <= ~upper_odd[1];
       end
+      if (high_valid) begin
+        upper_odd[high_level] <= ~upper_odd[high_level];
+      end
+      shared_pipe <= {shared_pipe[SHARED_LAT-2:0], issue};
     end
+  end
 
-    if (level < 2) begin : g_next
-      assign pair_in_valid[level+1] = pair_pipe[level][FP_ADD_LAT-1];
-      assign pair_in[level+1]       = pair_sum[level];
+  always_ff @(posedge clk) begin
+    if (low_valid && !upper_odd[1]) begin
+      upper_even[1] <= first_sum;
+    end
+    if (high_valid && !upper_odd[high_level]) begin
+      upper_even[high_level] <= shared_sum;
+    end
+    shared_level[0] <= issue_level;
+    for (int i = 1; i < SHARED_LAT; i++) begin
+      shared_level[i] <= shared_level[i-1];
     end
   end
 
   logic  dd_valid;
   fp32_t dd_value;
 
-  assign dd_valid = pair_pipe[2][FP_ADD_LAT-1];
-  assign dd_value = pair_sum[2];
+  assign dd_valid = shared_pipe[SHARED_LAT-1] && (out_level == 2'(PAIR_LEVELS - 1));
+  assign dd_value = shared_sum;
 
   // --------------------------------------------------------------------------
   // lse and D write
@@ -314,6 +413,9 @@ module row_in
 `ifndef SYNTHESIS
   assert property (@(posedge clk) disable iff (!rst_n) dd_valid |-> !dd_held)
     else $error("row_in: D of a row arrived before the previous one was written");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(issue_low && issue_high))
+    else $error("row_in: two pairs of the D tree met at the shared adder");
 `endif
 
 endmodule

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sbu
-  import sbu_top_pkg::LANES;
+  import sbu_pkg::LANES;
 (
   // Clock and resets
   input  logic         clk,
@@ -252,7 +252,9 @@ module sbu
   logic [5:0]   lsemem_waddr;
   logic [63:0]  lsemem_wdata;
 
-  row_in u_row_in (
+  row_in #(
+    .LANES (LANES)
+  ) u_row_in (
     .clk           (clk),
     .rst_n         (datapath_rst_n),
     .row_valid     (row_valid),
@@ -407,7 +409,7 @@ module sbu
   logic              record_sent;
   logic              dk_read;
   logic              row_retire;
-  logic [15:0]       row_coords;
+  logic [11:0]       row_coords;
   logic              tile_start;
   logic              slot;
   logic              slot_first;
@@ -735,6 +737,7 @@ module sbu
   logic [255:0] push_data;
 
   dq_acc #(
+    .LANES     (LANES),
     .RES_DEPTH (RES_DEPTH)
   ) u_dq_acc (
     .clk        (clk),

@@ -38,7 +38,7 @@ module slot_sched #(
   input  logic                  record_sent,
   input  logic                  dk_read,
   output logic                  row_retire,
-  output logic [15:0]           row_coords,
+  output logic [11:0]           row_coords,
   output logic                  tile_start,
 
   // Score scale from the registers
@@ -113,7 +113,7 @@ module slot_sched #(
   logic [3:0][4:0]    slot_key;
   logic [3:0]         slot_any;
   logic [3:0][8:0]    remaining_next;
-  logic [10:0]        coords_in_row;
+  logic [11:0]        coords_in_row;
 
   assign grid_slot = (state == ST_RUN) && (phase == '0);
 
@@ -166,11 +166,11 @@ module slot_sched #(
     end
   end
 
-  assign coords_in_row = 11'(retire_mask[0]) + 11'(retire_mask[1]) + 11'(retire_mask[2]) + 11'(retire_mask[3])
-                       + 11'(retire_more[0]) + 11'(retire_more[1]) + 11'(retire_more[2]) + 11'(retire_more[3]);
+  assign coords_in_row = 12'(retire_mask[0]) + 12'(retire_mask[1]) + 12'(retire_mask[2]) + 12'(retire_mask[3])
+                       + 12'(retire_more[0]) + 12'(retire_more[1]) + 12'(retire_more[2]) + 12'(retire_more[3]);
 
   assign row_retire = retire_pending;
-  assign row_coords = 16'(coords_in_row);
+  assign row_coords = coords_in_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
