@@ -1,0 +1,117 @@
+# ============================================================================
+# sbu.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/sbu.limits.toml"
+design  = "design.json"
+
+# axi_clk is clk divided by 2 at a fixed phase after every reset
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/sbu/synth.v"
+def   = "build/sbu/place.def"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sbu_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/sbu_bist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc  = ["constraints/sbu_tap.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sbu_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/sbu_capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.bist_start_tgl*"]
+to     = ["u_bist_top.u_tck_sync.meta*"]
+reason = "BIST start request from the TAP, high for one tck period, through cell_sync2 on clk"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_tap.test_mode*"]
+reason = "test_mode changes only when the TAP loads an instruction, before a scan session and after it"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_bist_top.bist_status*"]
+to     = ["u_tap.dr_shift*"]
+reason = "BIST status holds still from the end of a run to the next start, which is when the TAP captures it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+to     = ["u_rst_sync.*", "u_clk_div.u_rst_sync.*"]
+modes  = ["func", "bist", "tap"]
+reason = "released through cell_reset_sync, and rst_n also through the divider's two plain flops"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func", "bist", "tap"]
+reason = "assertion passes the synchronizer's asynchronous clear to registers with a synchronous reset, which settle within the 8-cycle minimum reset, while release comes through the synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "clears the TAP asynchronously with no synchronizer, and is released with tms high or tck stopped, which keeps the TAP in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so scan drives both resets as data on clk"
+
+# ----------------------------------------------------------------------------
+# Macros and the hardened partition
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "sbu_part"
+lef  = "build/sbu_part/sbu_part.lef"
+lib  = { slow = "build/sbu_part/sbu_part_slow.lib", typical = "build/sbu_part/sbu_part_typ.lib", fast = "build/sbu_part/sbu_part_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"

@@ -1,0 +1,79 @@
+# ============================================================================
+# sbu_part.toml : sign-off configuration of the partition
+# ============================================================================
+
+include = "signoff/sbu_part.limits.toml"
+design  = "designs/sbu_part.json"
+
+[files]
+synth = "build/sbu_part/synth.v"
+def   = "build/sbu_part/place.def"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sbu_part_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/sbu_part_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sbu_part_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/sbu_part_capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every partition port is registered on both sides of the boundary, so each
+# side gets 40% of the period (derived in the specification, section 7)
+[[timing.port]]
+name      = ["*"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift", "capture"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
