@@ -1,0 +1,32 @@
+# ============================================================================
+# sbu_bist.sdc : top-level constraints, memory self-test
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set sbu_mode bist
+set top_dir [file join [file dirname [info script]] top]
+
+source [file join $top_dir clocks.sdc]
+
+# ----------------------------------------------------------------------------
+# Mode controls
+# ----------------------------------------------------------------------------
+
+# The BIST engine owns the memories through their collars while it runs.
+set_case_analysis 0 [get_pins u_bist_top.running*/QN]
+# Scan shift is off, so flops and clock gates take their functional inputs.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Boundary and interfaces
+# ----------------------------------------------------------------------------
+
+source [file join $top_dir boundary.sdc]
+source [file join $top_dir streams.sdc]
+source [file join $top_dir results.sdc]
+source [file join $top_dir axi.sdc]
+source [file join $top_dir tap.sdc]
+source [file join $top_dir scan.sdc]
+source [file join $top_dir resets.sdc]
+source [file join $top_dir crossings.sdc]

@@ -1,0 +1,30 @@
+# ============================================================================
+# sbu_capture.sdc : top-level constraints, scan capture
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set sbu_mode capture
+set top_dir [file join [file dirname [info script]] top]
+
+source [file join $top_dir clocks.sdc]
+
+# ----------------------------------------------------------------------------
+# Mode controls
+# ----------------------------------------------------------------------------
+
+# Flops take their functional inputs for the capture pulse.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Boundary and interfaces
+# ----------------------------------------------------------------------------
+
+source [file join $top_dir boundary.sdc]
+source [file join $top_dir streams.sdc]
+source [file join $top_dir results.sdc]
+source [file join $top_dir axi.sdc]
+source [file join $top_dir tap.sdc]
+source [file join $top_dir scan.sdc]
+source [file join $top_dir resets.sdc]
+source [file join $top_dir crossings.sdc]
