@@ -91,14 +91,15 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload +case=workload",
-   "+test=same_key +case=same_key",
-   "+test=bubbles +case=random_a +seed=1",
-   "+test=sparse +case=sparse +seed=2",
+   "+test=same_key +case=same_key +fault=21,165,100 +lanes=4",
+   "+test=bubbles +case=random_a +seed=1 +fault=42,45,33 +bist=tap",
+   "+test=sparse +case=sparse +seed=2 +fault=38,35,12",
    "+test=stalls +case=random_b +seed=3",
-   "+test=axi +case=scaled +seed=4",
-   "+test=resets +case=small +seed=5",
-   "+test=tap +case=small +seed=6",
-   "+test=bist +case=small +seed=7"
+   "+test=axi +case=scaled +seed=4 +fault=43,240,5",
+   "+test=resets +case=small +seed=5 +fault=14,43,200",
+   "+test=tap +case=small +seed=6 +fault=40,166,64 +bist=tap",
+   "+test=bist +case=small +seed=7",
+   "+test=fault +case=small +seed=8 +fault=46,49,77,0"
   ]
  },
  "spec": "doc/spec.rst",
