@@ -6,7 +6,8 @@ module march_engine #(
   parameter int                  MACROS   = 10,
   parameter logic [MACROS-1:0]   DEEP     = '0,   // 1: 256 words, 0: 64 words
   parameter logic [MACROS-1:0]   TWO_PORT = '0,   // 1: reads on ce, writes on we alone
-  parameter logic [2*MACROS-1:0] WIDTH    = '0    // 2 bits a macro: 64, 128 or 256 bits
+  parameter logic [2*MACROS-1:0] WIDTH    = '0,   // 2 bits a macro: 64, 128 or 256 bits
+  parameter bit                  LOCAL_COMPARE = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -153,22 +154,10 @@ module march_engine #(
   logic [MACROS-1:0] macro_select;
   logic              macro_read;
   logic [7:0]        macro_addr;
-  logic              macro_even;
-  logic              macro_odd;
   logic [3:0]        macro_index;
-  logic [1:0]        macro_width;
-
-  logic [255:0]      check_data;
   logic              check_read;
   logic [7:0]        check_addr;
-  logic              check_even;
-  logic              check_odd;
   logic [3:0]        check_macro;
-  logic [1:0]        check_width;
-
-  logic [255:0]      selected;
-  logic [255:0]      expected;
-  logic [255:0]      width_mask;
   logic              mismatch;
 
   // Macro output cycle
@@ -177,63 +166,124 @@ module march_engine #(
       macro_select <= '0;
       macro_read <= 1'b0;
       macro_addr <= 8'd0;
-      macro_even <= 1'b0;
-      macro_odd <= 1'b0;
       macro_index <= 4'd0;
-      macro_width <= 2'd0;
     end else begin
       for (int i = 0; i < MACROS; i++) begin
         macro_select[i] <= cmd_read && (cmd_macro == 4'(i));
       end
       macro_read <= cmd_read;
       macro_addr <= cmd_addr;
-      macro_even <= cmd_even;
-      macro_odd <= cmd_odd;
       macro_index <= cmd_macro;
-      macro_width <= WIDTH_ALL[2*cmd_macro +: 2];
-    end
-  end
-
-  // AND-OR select keeps unknown data of idle macros out of the capture
-  always_comb begin
-    selected = '0;
-    for (int i = 0; i < MACROS; i++) begin
-      selected = selected | ({256{macro_select[i]}} & rd_data[256*i +: 256]);
     end
   end
 
   // Capture cycle
   always_ff @(posedge clk) begin
-    check_data <= selected;
-  end
-
-  always_ff @(posedge clk) begin
     if (!rst_n || !enable) begin
       check_read <= 1'b0;
       check_addr <= 8'd0;
-      check_even <= 1'b0;
-      check_odd <= 1'b0;
       check_macro <= 4'd0;
-      check_width <= 2'd0;
     end else begin
       check_read <= macro_read;
       check_addr <= macro_addr;
-      check_even <= macro_even;
-      check_odd <= macro_odd;
       check_macro <= macro_index;
-      check_width <= macro_width;
     end
   end
 
-  // Compare cycle
-  always_comb begin
-    for (int b = 0; b < 256; b++) begin
-      expected[b] = b[0] ? check_odd : check_even;
-    end
-  end
+  if (LOCAL_COMPARE) begin : g_local_compare
 
-  assign width_mask = {{128{check_width == 2'd2}}, {64{check_width != 2'd0}}, {64{1'b1}}};
-  assign mismatch   = check_read && (|((check_data ^ expected) & width_mask));
+    // Compare at each macro
+    // Each macro gets its own copy of the expected pattern and registers one
+    // mismatch flag, so no read data crosses the strip. The flags land in the
+    // same cycle as the selected word would, and the report is unchanged.
+    logic [MACROS-1:0] local_even;
+    logic [MACROS-1:0] local_odd;
+    logic [MACROS-1:0] local_fail;
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < MACROS; i++) begin
+        local_even[i] <= cmd_even;
+        local_odd[i] <= cmd_odd;
+      end
+    end
+
+    for (genvar i = 0; i < MACROS; i++) begin : g_macro
+      localparam logic [1:0] MACRO_WIDTH = WIDTH_ALL[2*i +: 2];
+      localparam logic [255:0] MACRO_MASK = {{128{MACRO_WIDTH == 2'd2}}, {64{MACRO_WIDTH != 2'd0}}, {64{1'b1}}};
+
+      logic [255:0] expected;
+
+      always_comb begin
+        for (int b = 0; b < 256; b++) begin
+          expected[b] = b[0] ? local_odd[i] : local_even[i];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || !enable) begin
+          local_fail[i] <= 1'b0;
+        end else begin
+          local_fail[i] <= macro_select[i] && (|((rd_data[256*i +: 256] ^ expected) & MACRO_MASK));
+        end
+      end
+    end
+
+    assign mismatch = check_read && (|local_fail);
+
+  end else begin : g_central_compare
+
+    logic         macro_even;
+    logic         macro_odd;
+    logic [1:0]   macro_width;
+    logic         check_even;
+    logic         check_odd;
+    logic [1:0]   check_width;
+    logic [255:0] selected;
+    logic [255:0] check_data;
+    logic [255:0] expected;
+    logic [255:0] width_mask;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !enable) begin
+        macro_even <= 1'b0;
+        macro_odd <= 1'b0;
+        macro_width <= 2'd0;
+        check_even <= 1'b0;
+        check_odd <= 1'b0;
+        check_width <= 2'd0;
+      end else begin
+        macro_even <= cmd_even;
+        macro_odd <= cmd_odd;
+        macro_width <= WIDTH_ALL[2*cmd_macro +: 2];
+        check_even <= macro_even;
+        check_odd <= macro_odd;
+        check_width <= macro_width;
+      end
+    end
+
+    // AND-OR select keeps unknown data of idle macros out of the capture
+    always_comb begin
+      selected = '0;
+      for (int i = 0; i < MACROS; i++) begin
+        selected = selected | ({256{macro_select[i]}} & rd_data[256*i +: 256]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      check_data <= selected;
+    end
+
+    // Compare cycle
+    always_comb begin
+      for (int b = 0; b < 256; b++) begin
+        expected[b] = b[0] ? check_odd : check_even;
+      end
+    end
+
+    assign width_mask = {{128{check_width == 2'd2}}, {64{check_width != 2'd0}}, {64{1'b1}}};
+    assign mismatch   = check_read && (|((check_data ^ expected) & width_mask));
+
+  end
 
   // ==========================================================================
   // Result

@@ -70,10 +70,11 @@ module bcast (
   // Source and centre stages
   // --------------------------------------------------------------------------
 
-  // The source stage is placed at the west end of the strip next to the row
-  // register, and the centre stage at the middle of the strip (x = 258 um).
-  // With the stage under each partition, no wire of the bus exceeds about
-  // 220 um, and every partition sees the same depth.
+  // The source stage sits at the west end of the strip next to the row
+  // register, the centre stage at x = 258 um, one pair stage over each pair
+  // of partitions (x = 130 um and 390 um) and the last stage under each
+  // partition. No wire of the bus then runs much beyond 150 um, and every
+  // partition sees the same depth of four registers.
 
   logic [SHARED_W-1:0] src_shared;
   logic                src_slot;
@@ -128,6 +129,45 @@ module bcast (
   end
 
   // --------------------------------------------------------------------------
+  // Pair stages
+  // --------------------------------------------------------------------------
+
+  // Pair 0 feeds partitions 0 and 1, pair 1 feeds partitions 2 and 3. Each
+  // carries the shared fields and the coordinate fields of its two partitions.
+  logic [1:0][SHARED_W-1:0] pair_shared;
+  logic [1:0]               pair_slot;
+  logic [1:0]               pair_tile;
+  logic [1:0][1:0]          pair_valid;
+  logic [1:0][1:0]          pair_kv_we;
+  logic [1:0][1:0]          pair_rd;
+  logic [1:0][1:0][4:0]     pair_key;
+  logic [1:0][1:0]          pair_any;
+
+  for (genvar h = 0; h < 2; h++) begin : g_pair
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair_slot[h]  <= 1'b0;
+        pair_tile[h]  <= 1'b0;
+        pair_valid[h] <= 2'd0;
+        pair_kv_we[h] <= 2'd0;
+        pair_rd[h]    <= 2'd0;
+      end else begin
+        pair_slot[h]  <= mid_slot;
+        pair_tile[h]  <= mid_tile;
+        pair_valid[h] <= mid_valid[2*h +: 2];
+        pair_kv_we[h] <= mid_kv_we[2*h +: 2];
+        pair_rd[h]    <= mid_rd[2*h +: 2];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pair_shared[h] <= mid_shared;
+      pair_key[h]    <= mid_key[2*h +: 2];
+      pair_any[h]    <= mid_any[2*h +: 2];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Stage under each partition
   // --------------------------------------------------------------------------
 
@@ -142,18 +182,18 @@ module bcast (
         cd_kv_we[p] <= 1'b0;
         cd_rd[p]    <= 1'b0;
       end else begin
-        bc_slot[p]  <= mid_slot;
-        bc_tile[p]  <= mid_tile;
-        cd_valid[p] <= mid_valid[p];
-        cd_kv_we[p] <= mid_kv_we[p];
-        cd_rd[p]    <= mid_rd[p];
+        bc_slot[p]  <= pair_slot[p/2];
+        bc_tile[p]  <= pair_tile[p/2];
+        cd_valid[p] <= pair_valid[p/2][p%2];
+        cd_kv_we[p] <= pair_kv_we[p/2][p%2];
+        cd_rd[p]    <= pair_rd[p/2][p%2];
       end
     end
 
     always_ff @(posedge clk) begin
-      part_shared <= mid_shared;
-      cd_key[p]   <= mid_key[p];
-      cd_any[p]   <= mid_any[p];
+      part_shared <= pair_shared[p/2];
+      cd_key[p]   <= pair_key[p/2][p%2];
+      cd_any[p]   <= pair_any[p/2][p%2];
     end
 
     assign {bc_first[p], bc_last[p], bc_row[p], bc_lse[p], bc_dd[p], bc_scale[p], bc_data[p], bc_kv_sel[p], bc_kv_addr[p], bc_rd_key[p], bc_rd_word[p]} = part_shared;

@@ -120,11 +120,14 @@ module bist_top (
     128'd0, rd_q
   };
 
+  // The eight macros lie along the whole strip, so each one is compared
+  // where it sits.
   march_engine #(
-    .MACROS   (8),
-    .DEEP     (DEEP),
-    .TWO_PORT (TWO_PORT),
-    .WIDTH    (WIDTH)
+    .MACROS        (8),
+    .DEEP          (DEEP),
+    .TWO_PORT      (TWO_PORT),
+    .WIDTH         (WIDTH),
+    .LOCAL_COMPARE (1'b1)
   ) u_engine (
     .clk        (clk),
     .rst_n      (rst_n),

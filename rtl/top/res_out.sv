@@ -80,9 +80,15 @@ module res_out #(
   logic                              head_valid;
   logic                              load;
 
+  logic [1:0][ENTRY_W-1:0]           out_entry;
+  logic [1:0]                        out_full;
+  logic                              out_fill;
+  logic                              out_head;
+  logic                              accept;
+
   assign head       = entry[rd_ptr];
   assign head_valid = (res_count != '0);
-  assign load       = head_valid && (!res_valid || res_ready);
+  assign load       = head_valid && !out_full[out_fill];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,24 +113,46 @@ module res_out #(
   end
 
   // --------------------------------------------------------------------------
-  // Output register
+  // Output pair
   // --------------------------------------------------------------------------
+
+  // The FIFO fills whichever entry is free and the port shows the older one.
+  // res_ready arrives late, so it only moves the head and the full flags,
+  // and never enables the wide entries.
+  assign accept = res_valid && res_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_valid <= 1'b0;
-    end else if (load) begin
-      res_valid <= 1'b1;
-    end else if (res_ready) begin
-      res_valid <= 1'b0;
+      out_full <= 2'b00;
+      out_fill <= 1'b0;
+      out_head <= 1'b0;
+    end else begin
+      if (load) begin
+        out_fill <= !out_fill;
+      end
+      if (accept) begin
+        out_head <= !out_head;
+      end
+      for (int e = 0; e < 2; e++) begin
+        if (load && (out_fill == 1'(e))) begin
+          out_full[e] <= 1'b1;
+        end else if (accept && (out_head == 1'(e))) begin
+          out_full[e] <= 1'b0;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      {res_kind, res_index, res_word, res_last, res_data} <= head;
+    for (int e = 0; e < 2; e++) begin
+      if (load && (out_fill == 1'(e))) begin
+        out_entry[e] <= head;
+      end
     end
   end
+
+  assign res_valid = out_full[out_head];
+  assign {res_kind, res_index, res_word, res_last, res_data} = out_entry[out_head];
 
   // --------------------------------------------------------------------------
   // Counters

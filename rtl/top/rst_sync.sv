@@ -1,5 +1,5 @@
 // ============================================================================
-// rst_sync.sv : core and AXI reset synchronizers
+// rst_sync.sv : core, port-side and AXI reset synchronizers
 // ============================================================================
 
 module rst_sync (
@@ -9,16 +9,36 @@ module rst_sync (
   input  logic axi_rst_n,
   input  logic test_mode,
   output logic core_rst_n,
-  output logic axi_rst_sync_n
+  output logic axi_rst_sync_n,
+  output logic west_rst_n,
+  output logic east_rst_n
 );
 
   logic core_synced_n;
+  logic west_synced_n;
+  logic east_synced_n;
   logic axi_synced_n;
 
   cell_reset_sync u_core_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .rst_out_n (core_synced_n)
+  );
+
+  // Port gating copies
+  // The stream ports sit on the west edge and the results on the east edge,
+  // about 300 um apart, so each side closes its handshakes from its own
+  // synchronizer. These two feed nothing else.
+  cell_reset_sync u_west_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (west_synced_n)
+  );
+
+  cell_reset_sync u_east_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (east_synced_n)
   );
 
   cell_reset_sync u_axi_sync (
@@ -30,6 +50,8 @@ module rst_sync (
   // Scan bypass
   // In test_mode the raw ports drive the resets, so scan can control them
   assign core_rst_n     = test_mode ? rst_n : core_synced_n;
+  assign west_rst_n     = test_mode ? rst_n : west_synced_n;
+  assign east_rst_n     = test_mode ? rst_n : east_synced_n;
   assign axi_rst_sync_n = test_mode ? axi_rst_n : axi_synced_n;
 
 endmodule

@@ -85,6 +85,8 @@ module sbu
   logic test_mode;
   logic bist_running;
   logic datapath_rst_n;
+  logic west_rst_n;
+  logic east_rst_n;
 
   clk_div u_clk_div (
     .clk       (clk),
@@ -102,7 +104,9 @@ module sbu
     .axi_rst_n      (axi_rst_n),
     .test_mode      (test_mode),
     .core_rst_n     (core_rst_n),
-    .axi_rst_sync_n (axi_rst_sync_n)
+    .axi_rst_sync_n (axi_rst_sync_n),
+    .west_rst_n     (west_rst_n),
+    .east_rst_n     (east_rst_n)
   );
 
   // The datapath is held in reset while BIST owns the memories, so every
@@ -111,21 +115,39 @@ module sbu
     datapath_rst_n <= core_rst_n && !bist_running;
   end
 
-  // The stream handshakes are also gated by the unregistered reset, because
-  // rst_n asserts between clock edges and the registered datapath reset
-  // follows a cycle later. Whatever the logic takes in that cycle is cleared
-  // by the datapath reset.
-  logic port_enable;
+  // Port gating
+  // The handshakes are also gated by a synchronizer output, because rst_n
+  // asserts between clock edges and the registered datapath reset follows a
+  // cycle later. Whatever the logic takes in that cycle is cleared by the
+  // datapath reset. Each edge has its own synchronizer and its own copy of
+  // the BIST run flag, so the gating stays next to the ports.
+  //
+  // The side synchronizers can release one cycle before or after the core
+  // one when rst_n rises close to a clock edge. That is harmless, because
+  // the readies and res_valid come from registers that the datapath reset
+  // holds low until a cycle after the core release. The run flag copies lag
+  // by one cycle, so a port can still complete a transfer in the first cycle
+  // of a BIST run, and the datapath reset then drops it with the other work.
+  logic west_running;
+  logic east_running;
+  logic west_enable;
+  logic east_enable;
   logic row_ready_int;
   logic tile_ready_int;
   logic coord_ready_int;
   logic res_valid_int;
 
-  assign port_enable = core_rst_n && !bist_running;
-  assign row_ready   = row_ready_int && port_enable;
-  assign tile_ready  = tile_ready_int && port_enable;
-  assign coord_ready = coord_ready_int && port_enable;
-  assign res_valid   = res_valid_int && port_enable;
+  always_ff @(posedge clk) begin
+    west_running <= bist_running;
+    east_running <= bist_running;
+  end
+
+  assign west_enable = west_rst_n && !west_running;
+  assign east_enable = east_rst_n && !east_running;
+  assign row_ready   = row_ready_int && west_enable;
+  assign tile_ready  = tile_ready_int && west_enable;
+  assign coord_ready = coord_ready_int && west_enable;
+  assign res_valid   = res_valid_int && east_enable;
 
   // Chains are stitched in the layout.
   assign scan_out = 32'd0;
