@@ -17,4 +17,6 @@ Each run's record is named in the last column.
 4   sbu       synthesis   4       n/a         n/a        n/a       n/a        n/a   71,044        flow_first_synthesis.rst
 5   sbu_part  placement   4       -19.0       -246.4     -6.7      n/a        n/a   87,268        flow_first_placement.rst
 6   sbu       placement   4       -185.9      -5,225.0   25.4      n/a        n/a   93,648        flow_first_placement.rst
-==  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================
+==  ========  ==========  ======  ==========  =========  ========  =========  ====  ==========7   sbu       placement   4       -119.6      -1,961.4   14.2      n/a        n/a   90,787        top_revision_placement.rst
+8   sbu       placement   4       -8.6        -21.6      15.0      n/a        n/a   93,850        top_revision_placement.rst
+==  =================================
