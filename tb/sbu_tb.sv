@@ -1072,9 +1072,14 @@ module sbu_tb;
   // Resets change at falling edges like every other bench signal. Moving the
   // epoch sends every stream back to its first beat and clears the result
   // checker.
+  //
+  // The epoch moves by a nonblocking assignment, together with rst_n. A
+  // blocking one is seen by some of the falling-edge processes in the same
+  // time step, so a simulator that runs the result checker after this task
+  // judged the beat still on the port as beat 0 of the next pass.
   task automatic pulse_core_reset(input int length);
-    rst_n <= 1'b0;
-    stream_epoch++;
+    rst_n        <= 1'b0;
+    stream_epoch <= stream_epoch + 1;
     repeat (length) @(negedge clk);
     rst_n <= 1'b1;
   endtask

@@ -258,7 +258,19 @@ module coord_in #(
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) info_pop |-> info_valid)
+  // The checks wait until the reset has been low at a clock edge, because
+  // rst_n comes from a register that powers up undefined.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) info_pop |-> info_valid)
     else $error("coord_in: row summary popped while empty");
 `endif
 

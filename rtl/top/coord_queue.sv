@@ -47,9 +47,21 @@ module coord_queue #(
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> (count < (PTR_W + 1)'(DEPTH)) || pop)
+  // The checks wait until the reset has been low at a clock edge, because
+  // rst_n comes from a register that powers up undefined.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) push |-> (count < (PTR_W + 1)'(DEPTH)) || pop)
     else $error("coord_queue: push into a full queue");
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) pop |-> head_valid)
     else $error("coord_queue: pop of an empty queue");
 `endif
 

@@ -391,21 +391,33 @@ module dq_acc
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // The checks wait until the reset has been low at a clock edge, because
+  // rst_n comes from a register that powers up undefined.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [3:0] partial_flags;
 
   assign partial_flags = pq_valid & ~pq_kind;
 
-  assert property (@(posedge clk) disable iff (!rst_n) (partial_flags == 4'd0) || (partial_flags == 4'hF))
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) (partial_flags == 4'd0) || (partial_flags == 4'hF))
     else $error("dq_acc: pq_valid of the partials disagree across partitions, %b", partial_flags);
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(pq_valid & pq_kind))
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) $onehot0(pq_valid & pq_kind))
     else $error("dq_acc: dK words from two partitions in one cycle");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(partial_write && dk_valid))
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(partial_write && dk_valid))
     else $error("dq_acc: dQ partial and dK word meet at the banks");
 
   if (HALVES > 1) begin : g_rate_check
-    assert property (@(posedge clk) disable iff (!rst_n) (partial_flags != 4'd0) |=> (pq_valid == 4'd0))
+    assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) (partial_flags != 4'd0) |=> (pq_valid == 4'd0))
       else $error("dq_acc: partition words in two successive cycles after a partial word");
   end
 

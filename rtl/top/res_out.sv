@@ -222,9 +222,21 @@ module res_out #(
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> (res_count < (PTR_W + 1)'(RES_DEPTH)) || load)
+  // The checks wait until the reset has been low at a clock edge, because
+  // rst_n comes from a register that powers up undefined.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) push_valid |-> (res_count < (PTR_W + 1)'(RES_DEPTH)) || load)
     else $error("res_out: push into a full result FIFO");
-  assert property (@(posedge clk) disable iff (!rst_n) res_valid && !res_ready |=> res_valid && $stable(res_data) && $stable(res_index) && $stable(res_word) && $stable(res_kind))
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) res_valid && !res_ready |=> res_valid && $stable(res_data) && $stable(res_index) && $stable(res_word) && $stable(res_kind))
     else $error("res_out: result beat changed before it was accepted");
 `endif
 

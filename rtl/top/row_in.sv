@@ -411,10 +411,22 @@ module row_in
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) dd_valid |-> !dd_held)
+  // The checks wait until the reset has been low at a clock edge, because
+  // rst_n comes from a register that powers up undefined.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) dd_valid |-> !dd_held)
     else $error("row_in: D of a row arrived before the previous one was written");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue_low && issue_high))
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(issue_low && issue_high))
     else $error("row_in: two pairs of the D tree met at the shared adder");
 `endif
 

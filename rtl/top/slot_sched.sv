@@ -501,6 +501,18 @@ module slot_sched #(
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // The checks wait until the reset has been low at a clock edge, because
+  // rst_n comes from a register that powers up undefined.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic run_b;
   logic run_c;
 
@@ -526,13 +538,13 @@ module slot_sched #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) bc_slot && slot_seen |-> (slot_gap == 8'(SLOT)))
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) bc_slot && slot_seen |-> (slot_gap == 8'(SLOT)))
     else $error("slot_sched: bc_slot off the slot grid");
 
-  assert property (@(posedge clk) disable iff (!rst_n) slot_seen && run_c && (slot_gap == 8'(SLOT)) |-> bc_slot)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) slot_seen && run_c && (slot_gap == 8'(SLOT)) |-> bc_slot)
     else $error("slot_sched: slot grid shifted");
 
-  assert property (@(posedge clk) disable iff (!rst_n) (in_flight <= 6'd32))
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) (in_flight <= 6'd32))
     else $error("slot_sched: more than 32 rows in flight");
 
 `endif
