@@ -14,9 +14,12 @@ from three sides: ordinary operation, limits and mode changes, and budgets.
 Each finding below has a failing case that can be worked through by hand, and
 its fix is part of the Specification. A finding is serious when it gives a wrong
 result or misses a target, and moderate when it breaks a budget that the
-floorplan or the grid must then absorb. The covering test names a testbench run
-(test=NAME), the reference-model test or a layout check. A check marked planned
-does not exist yet. Results are kept in the run table, not here.
+floorplan or the grid must then absorb. The covering test names a run of the
+top-level testbench (test=NAME, one of workload, same_key, bubbles, sparse,
+stalls, axi, resets, tap, bist and fault), the reference-model test
+(model/test_model.py) or a layout check. Placed timing is covered by runs 5
+to 8 of the Table of runs. A check marked planned has not been run yet.
+Results are kept in the Table of runs, not here.
 
 The findings R1 to R10 are listed below.
 
@@ -44,8 +47,9 @@ The findings R1 to R10 are listed below.
      - serious
      - The workload is two tiles of 256 rows, and the window runs from the
        first input beat accepted to the last coordinate retired. The estimate
-       is 0.469.
-     - test=workload, bench_coord_rate at least 0.45
+       is 0.469 at LANES = 8 and 0.242 at LANES = 4.
+     - test=workload, coord_rate at least 90% of the peak (0.225 at
+       LANES = 4, 0.45 at LANES = 8)
    * - R3
      - With L = 6, a slot that starts 2 cycles after the previous one ends
        puts a dK read and the previous slot's write into the same single-port
@@ -71,7 +75,7 @@ The findings R1 to R10 are listed below.
      - A 32-bit touched vector per partition, cleared at reset and at each tile
        start, makes an untouched key read as +0.0.
      - test=bist (BIST, then a tile), test=resets (rst_n in mid-tile, then a
-       tile), gate-level runs from random and all-ones start states
+       tile), gate-level runs from random and all-ones start states (planned)
    * - R6
      - AXI4-Lite ran on an internal divided clock with no clock or phase at the
        boundary. In the wrong divider phase an input arriving at 830 ps met a
@@ -80,7 +84,8 @@ The findings R1 to R10 are listed below.
      - axi_clk is forwarded on axi_clk_out and the AXI ports are timed against
        it. The divider is reset by the synchronized core reset, which fixes
        its phase after each release.
-     - Sign-off timing of the AXI ports in func, bist and tap, test=axi, and
+     - Placed timing of the AXI ports in runs 6 to 8 of the Table of runs,
+       sign-off timing in func, bist and tap (planned), test=axi, and
        test=resets with rst_n during an AXI transfer
    * - R7
      - The kit's models of fakeram_256x128 and fakeram_256x64 OR each write
@@ -89,8 +94,9 @@ The findings R1 to R10 are listed below.
      - serious
      - The project models all four macro types, each with one fault plusarg
        (macro number, address, bit).
-     - test=bist clean, and the runs that corrupt one macro of each type in a
-       partition and at the top, on RTL and on the final netlist
+     - test=bist clean, and the seven runs that corrupt one macro of each type
+       in a partition and at the top (same_key, bubbles, sparse, axi, resets,
+       tap and fault) on the RTL, the same on the final netlist (planned)
    * - R8
      - Clock insertion was split 250 ps top and 250 ps partition. A trunk of at
        least 538 um takes about 240 ps on M7 and 300 ps on M5, and a
@@ -116,8 +122,10 @@ The findings R1 to R10 are listed below.
        utilization, not 63%.
      - moderate
      - First outline of 120 um by 272 um per partition and a die of 516 um by
-       369 um, to be set again from trial synthesis.
-     - The floorplan check of utilization at the first placement (planned)
+       369 um, set again from the synthesized netlist (125.7 um by 293.8 um
+       and 539.6 um by 386.6 um at LANES = 4).
+     - The floorplan check of utilization at placement, run 5 of the Table of
+       runs
 
 2 Findings settled in the specification
 =======================================
@@ -161,8 +169,8 @@ listed below in the same form.
      - The divider is reset synchronously by rst_n passed through a two-flop
        synchronizer on clk, on assertion and on release, and each axi_clk high
        phase lasts a full clk period.
-     - test=resets (rst_n asserted in each clk cycle of an AXI transfer) and
-       sign-off timing of the axi_clk pulse width
+     - test=resets (rst_n asserted in each clk cycle of an AXI write and of a
+       read) and sign-off timing of the axi_clk pulse width (planned)
    * - C4
      - A row with coordinates in two tiles gives one dQ record per tile. A
        receiver that expects one record per row keeps only one of them and

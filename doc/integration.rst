@@ -53,7 +53,11 @@ trst_n     TAP state, IR, test_mode         1 tck period, or any length with tck
 
 The core reset synchronizer asserts at once and releases two edges after rst_n
 rises, so the core reset lasts at least 10 cycles. It reaches the partitions
-through the boundary register stages, which delay it without shortening it. The
+through the boundary register stages, which delay it without shortening it.
+The stream and result handshakes are gated by two more synchronizers of
+rst_n, one beside the west ports and one beside the east ports, which may
+release one cycle apart from the core synchronizer. The readies and res_valid
+still rise only after the core release (Interface, section 2). The
 divider, however, samples rst_n through two plain flops, which see it only at
 clk edges. A short pulse could therefore be missed and leave axi_clk in an unknown
 phase. With 8 cycles the divider is held for at least 6 clk cycles, 3 periods
@@ -149,8 +153,10 @@ left floating, because the unit has no tri-state output. Several TAPs on one
 scan path therefore need the chip's own TAP selection or an external
 multiplexer.
 
-BIST can be run from the TAP. Load BIST_START, which requests one run at
-Update-IR, then load BIST_STATUS and repeat Capture-DR and Shift-DR until done
+BIST can be run from the TAP. Load BIST_START. Each Update-IR with this code
+sends one pulse of one tck period to the BIST engine, which starts a run on the
+pulse's rising edge, so a TAP reset never looks like a request. Then load
+BIST_STATUS and repeat Capture-DR and Shift-DR until done
 is 1. BIST_STATUS is captured from the clk domain without a synchronizer, so a
 capture in the cycle in which the run ends may mix old and new bits. Take the
 result from two captures in a row that both show done = 1.
@@ -188,8 +194,8 @@ LEF                     Abstract of sbu for the chip and of sbu_part for the top
 Liberty                 Timing views of sbu and sbu_part at SS and FF
 Netlist                 Final routed netlist of each level
 SPEF                    Extracted parasitics of each level at SS and FF
-SDC                     Constraints by mode, func, bist, tap, shift and capture at the top
-SDC                     func, bist, shift and capture for the partition
+SDC                     sbu_func, sbu_bist, sbu_tap, sbu_shift and sbu_capture for the top
+SDC                     sbu_part_func, sbu_part_bist, sbu_part_shift and sbu_part_capture
 Scan chain definitions  Chain order, scan-in and scan-out of each level
 Register map            BIST and TAP registers (Test and Register Map) and AXI registers (Interface)
 ======================  ============================================================================
@@ -200,7 +206,7 @@ timing of the macro paths in these views is an estimate.
 10 Physical integration
 =======================
 
-The outline is 516 um by 369 um. Inputs enter on the west edge and results
+The outline is 539.6 um by 386.6 um at LANES = 4. Inputs enter on the west edge and results
 leave on the east edge. AXI4-Lite, TAP, scan and reset pins are on the south
 edge, and the clock pin is at the southwest corner. The unit routes signals on
 M1 to M7 and leaves M8 and M9 to power, which is fed from bumps at 50 um pitch

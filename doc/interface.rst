@@ -59,12 +59,15 @@ cycle. A sender may raise or drop valid and change data in any cycle, and a beat
 that is not accepted is not taken.
 
 res_valid, once asserted, holds with stable data and sidebands until the beat is
-accepted. A core reset is the only exception (section 8).
+accepted. A core reset and a BIST start are the only exceptions (sections 7.2
+and 8).
 
 row_ready, tile_ready and coord_ready are 0 and res_valid is 0 while the core
 reset is asserted and while BIST runs. After the core reset is released they
 rise once its synchronizer has released. The exact cycle is not part of the
-interface, and a sender must watch ready.
+interface, and a sender must watch ready. In the first cycle of a BIST run a
+stream or result transfer can still complete at the ports. The unit discards
+it with the rest of the work, so the sender must treat it as dropped.
 
 3 Row stream
 ============
@@ -85,7 +88,8 @@ Beat     Bits     Content
 Word w of a row holds elements 8w to 8w + 7, and q beat m is
 {q word 2m + 1, q word 2m}. Rows are counted from
 reset. Every row sent is matched, in order, to one row of coordinates on the
-coordinate stream, and rows are sent again for each tile.
+coordinate stream, and rows are sent again for each tile. At LANES = 4 the
+unit takes at most one row per 21 cycles (Specification, section 3.2).
 
 4 Tile stream
 =============
@@ -120,7 +124,8 @@ Bits   Name      Content
 The coordinates of a row arrive in any key order, and a key listed twice is
 applied twice. A row with no coordinate is sent as one beat with empty = 1 and
 row_end = 1. A beat with empty = 1 and row_end = 0 carries nothing and is
-ignored.
+ignored. A row must carry at most 256 coordinates (Specification,
+section 3.3).
 
 6 Result stream
 ===============
@@ -177,10 +182,13 @@ axi_rready   in   1      Read data accepted
 ===========  ===  =====  ========================================
 
 The slave takes a write only when the address and the data are both valid.
-awready and wready are then asserted together for one cycle, and bvalid follows
-in the next cycle. The slave takes a read with arready, and rvalid follows in
-the next cycle. One write and one read can be outstanding. The two low address
-bits are ignored. axi_wstrb applies per byte to the RW registers.
+In the cycle after it sees both, awready and wready are asserted together for
+one cycle, and bvalid follows in the next cycle. No other write is taken until
+the response has been accepted. arready is 1 while no read is pending. After
+a read is taken rvalid follows in the next cycle, and arready stays 0 until
+the read data has been accepted. One write and one read can therefore be
+outstanding, and they proceed independently. axi_wstrb applies per byte to the
+RW registers.
 
 7.2 Register map
 ----------------
@@ -201,11 +209,15 @@ Address  Name         Access  Reset        Content
 0x20     SCRATCH      RW      0            No function
 =======  ===========  ======  ===========  =============================================================
 
-A read of an address from 0x24 up returns 0 with SLVERR, and a write there is
-ignored with SLVERR. A write to an RO register is ignored with OKAY. A
-coordinate is retired when its row's dQ record has left the result stream.
-STATUS bit 0 is 1 while a tile is loaded and its rows are processed. The RO
-registers show core state and are cleared by the core reset, not by axi_rst_n.
+Only the nine word addresses above are mapped. A read of an unaligned address
+(axi_araddr[1:0] not 0) or of an address from 0x24 up returns 0 with SLVERR,
+and such a write is ignored with SLVERR. A write to an RO register is ignored
+with OKAY. A coordinate is retired when its row's dQ record has left the result
+stream. STATUS bit 0 is 1 while a tile is loaded and its rows are processed,
+until the last dQ record of the tile has left. Bit 1 is 1 from the tile's last
+slot until the next tile starts, so both bits are 1 while the last rows drain.
+The RO registers show core state and are cleared by the core reset, not by
+axi_rst_n.
 
 SCALE is copied into the core when a tile starts and that copy is used for the
 whole tile. A write whose response has been given before the last beat of a
@@ -228,8 +240,9 @@ a tile. axi_clk_out stops while the core reset is asserted (Integration Notes,
 section 3).
 
 An AXI reset drops any AXI transfer in flight, and the master is reset with it.
-awready, wready, bvalid, arready and rvalid are 0 while it is asserted. The
-streams are not affected.
+awready, wready, bvalid, arready and rvalid drop to 0 as soon as its
+synchronizer asserts and stay 0 while it is asserted. The streams are not
+affected.
 
 9 TAP and scan ports
 ====================
@@ -305,23 +318,18 @@ scan_out         8      Scan chain outputs, 0 in the RTL and stitched in the lay
 10.3 Partition timing
 ---------------------
 
-Delays are counted between the cycles in which a signal is at the partition
-pins. In the last slot of a row each partition sends words 0 to 7 of its
-partial in order with pq_kind = 0, in the same cycles in all four partitions.
-A partition with cd_any = 0 sends +0.0 words. The delays follow from the
-arithmetic latencies, and with the planned latencies they are as below.
-
-=====  =============================================  ===================
-LANES  Partial word w after bc_slot of the last slot  dK word after cd_rd
-=====  =============================================  ===================
-8      49 + w cycles                                  5 cycles
-4      58 + 2w cycles                                 5 cycles
-=====  =============================================  ===================
+In the last slot of a row each partition sends words 0 to 7 of its partial in
+order with pq_kind = 0, in the same cycles in all four partitions. At LANES = 4
+the words leave every second cycle. A partition with cd_any = 0 sends +0.0
+words. The delay from bc_slot of the last slot to the first word is fixed. It
+follows from the arithmetic latencies of the common package and grows with
+them, and the top takes the words on pq_valid without depending on its value.
 
 A cd_rd gives pq_valid with pq_kind = 1 and the word that bc_rd_key and
-bc_rd_word address. An untouched key reads +0.0. Every dK write of a slot is
-done before a read command reaches the banks when the top waits 8 cycles (16 at
-LANES = 4) after the last partial of a tile has arrived.
+bc_rd_word address, a fixed number of cycles later. An untouched key reads
++0.0. Every dK write of a slot is done before a read command reaches the banks
+when the top waits max(8, S) cycles after the last dQ record of a tile has
+left.
 
 A K or V beat is written with cd_kv_we, bc_kv_sel, bc_kv_addr and bc_data. The
 partition writes its two words in two cycles, which the beat spacing of at least
@@ -331,7 +339,9 @@ partition writes its two words in two cycles, which the beat spacing of at least
 ===============
 
 The input and output delays of the top ports are listed below. Each is the part
-of its clock period that the outside takes, with a minimum of 0.
+of its clock period that the outside takes, with a minimum of 0. Each group is
+set in the constraint file of its interface (streams.sdc, results.sdc,
+axi.sdc, tap.sdc and scan.sdc of the top), which every mode file reads.
 
 ==================================  ============  ================  ====================================
 Ports                               Clock         Input and output  Modes
@@ -344,9 +354,10 @@ scan_en, ``scan_in``, ``scan_out``  clk           50%               all modes, 5
 Every other pin                     clk at 10 ns  5 ns (50%)        shift, capture
 ==================================  ============  ================  ====================================
 
-Inputs are driven by a BUFx4_ASAP7_75t_L and outputs see 5 fF. All partition
-ports have an input or output delay of 333 ps (40%) in func and bist, and the
-Specification, section 7.2, shows that the top side meets it.
+Inputs are driven by a BUFx4_ASAP7_75t_L and outputs see 5 fF. Every
+partition port has an input or output delay of 40% of the period, 333 ps in
+func and bist and 4 ns in shift and capture, set in the partition's ports.sdc.
+The Specification, section 7.2, shows that the top side meets it.
 
 12 Where requests meet
 ======================
@@ -397,9 +408,9 @@ table says how the design avoids the meeting.
        in arrival order.
    * - Key-gradient banks, readout
      - dK readout reads while the last slot's writes finish
-     - The top starts the readout at least 8 cycles (16 at LANES = 4) after
-       the last partial of the tile has arrived and its last dQ record has
-       left, which is after the last write.
+     - The top starts the readout max(8, S) cycles (16 at LANES = 4) after
+       the last dQ record of the tile has left, which is after the last
+       write.
    * - Partition output bus
      - A partial word and a dK word
      - They do not meet, because the readout starts only after the last
@@ -418,10 +429,17 @@ table says how the design avoids the meeting.
      - Tile load happens only between tiles, when phase 1 is idle. BIST takes the
        memories only with bist_en = 1, when no slot is active.
    * - dQ accumulators (single port)
-     - A row's sum is written while the result stream reads an earlier row
-     - The write wins, because the partial words arrive at fixed cycles with no
+     - A row's sum or a dK word is written while the result stream reads an
+       earlier row or key
+     - The write wins, because the words arrive at fixed cycles with no
        flow control. The read waits, and res_valid may show a gap between
        beats. The beat order does not change.
+   * - dQ accumulators, readout buffer
+     - dK words of the readout and dQ rows of the tile
+     - The readout starts only after the last dQ record of the tile has left,
+       so the banks are empty. Each word read from a partition holds one of
+       256 credits, which keeps the banks from overflowing against a stalled
+       result stream.
    * - Tile switch
      - The dK readout and the load of the next tile run together
      - They use different memories and different fields of the broadcast bus,

@@ -20,14 +20,31 @@ The unit is one top level, ``sbu``, and four identical hardened partitions,
 keys. Partition p holds key stripe p, which is keys 32p to 32p + 31 of the
 current tile. The top receives the streams, computes each row's dot product
 D[i], broadcasts the row to the partitions, steers each coordinate to the
-partition of its stripe, and sums the four query-gradient partials. The planned
-size is 70,000 instances per partition and 30,000 at the top, with 48 SRAM
-macros.
+partition of its stripe, and sums the four query-gradient partials. The unit
+has 48 SRAM macros.
 
-Each partition has LANES lanes, planned at 8. LANES may be set to 4 after trial
-synthesis, and all units are written for both values. A slot, the time that a
-partition spends on one coordinate, is S = 64 / LANES cycles, which is 8 cycles
-at LANES = 8 and 16 cycles at LANES = 4.
+Each partition has LANES lanes. All units are written for LANES = 8 and
+LANES = 4, and the value is set in the common package alone. LANES is 4 in
+the design as built, because trial synthesis of the partition gave 114,040
+cells at LANES = 8 and 79,841 at LANES = 4 against the 70,000 planned. A slot,
+the time that a partition spends on one coordinate, is S = 64 / LANES cycles,
+which is 16 cycles at LANES = 4 and 8 cycles at LANES = 8.
+
+The sizes at synthesis are compared with the plan in the table below. Cells
+are standard cells without the memories, and the top's count holds no
+partition logic.
+
+=========  ========  =====================
+Level      Planned   Synthesis, LANES = 4
+=========  ========  =====================
+sbu_part   70,000    79,841
+sbu        30,000    71,802
+=========  ========  =====================
+
+The top is more than twice its plan. Most of the excess is the four-input FP32
+sum of the partials, the D dot product and the flop ring buffers of the stream
+inputs and the result stream, with the broadcast and partial bus stages that
+the floorplan requires (section 7.1).
 
 The top contains the units below.
 
@@ -38,14 +55,14 @@ row_in      Row stream receive, ring writes of q and do, D, lse and D writes
 tile_in     Tile stream receive, K and V beats over the broadcast bus
 coord_in    Coordinate stream into the coordinate memory
 slot_sched  Per-partition queues, slot grid, row register, tile switch
-bcast       Register stages of the broadcast and coordinate buses
-dq_acc      Four-input FP32 sum of the partials, 32-row accumulators
-res_out     Result stream of dQ and dK records
+bcast       Four register stages of the broadcast and coordinate buses
+dq_acc      Partial bus stages, four-input FP32 sum, 32-row accumulators
+res_out     Result FIFO, 2-entry output stage, records and counters
 axi_regs    AXI4-Lite slave and registers, on axi_clk
 tap         IEEE 1149.1 TAP controller and its data registers
 bist_top    March engine for the 8 top macros, control of the partition engines
 clk_div     Divide-by-2 of clk with test bypass, forwarded on axi_clk_out
-rst_sync    One reset synchronizer per clock domain
+rst_sync    Core and AXI reset synchronizers, one port-gating copy per side
 ==========  ===================================================================
 
 Each partition contains the units below.
@@ -214,15 +231,20 @@ slot issue. No dK is sent for the state before the first tile.
 Rows enter a ring of 32 rows at the top. q and do are held in two single-port
 256x128 memories, with word w of ring entry r at address 8r + w. lse and D are
 held in the two-port 64x64 file at address r, lse in bits 31:0 and D in bits
-63:32. row_in computes D as the row arrives and writes it with lse.
+63:32. row_in computes D as the row arrives and writes it with lse. The D
+products take LANES elements a cycle, so row_in takes a do beat only every
+8 / LANES cycles. At LANES = 4 a row therefore occupies the row stream for at
+least 21 cycles (4 q beats, 8 do beats of 2 cycles and the lse beat).
 
 A row's first slot reads its 8 q words and 8 do words from the ring and also
 captures them in a 2,048-bit row register (16 words of 128 bits) with lse and D.
 The row's later slots broadcast from the register. A ring entry is freed when
-its row's first slot has read it. Ring reads have priority over ring writes, so
-row_in stalls its writes and row_ready drops while a first slot reads. The ring
-memories are thus read 8 cycles and written 8 cycles per row, and rows that need
-only one slot run at one row per two slots.
+its row's first slot has read it. Ring reads have priority over ring writes.
+Word w of q is written together with word w of do, so the ring memories are
+read 8 cycles and written 8 cycles per row. At LANES = 8 row_in stalls its
+writes while a first slot reads, and rows that need only one slot run at one
+row per two slots. At LANES = 4 a first slot reads a word every second cycle
+and leaves the odd cycles to row_in.
 
 3.3 Coordinates and queues
 --------------------------
@@ -233,7 +255,11 @@ coordinate memory, a single-port 256x64 memory used as a FIFO, into one queue of
 flops per partition. Reads into the queues have priority over writes from the
 stream. When the FIFO is empty and the queues have room, beats bypass the
 memory. Each partition queue has 8 entries, one row of the sustained workload in
-its stripe, and the FIFO holds 8 such rows (32 coordinates a row).
+its stripe, and the FIFO holds 8 such rows (32 coordinates a row). The first
+coordinate of each stripe travels in a row summary instead, which is written
+after the row's last beat. A row's first slot waits for its summary, so the
+rest of the row must fit in the FIFO and the queues. A row must therefore
+carry at most 256 coordinates.
 
 3.4 Slots
 ---------
@@ -257,9 +283,9 @@ free of conflicts (section 3.6).
 
 In each cycle of a slot the top broadcasts 256 bits to all partitions, one
 128-bit q word and one 128-bit do word of the row, together with lse, D and the
-slot's flags. At LANES = 8 word c goes out in cycle c. At LANES = 4 each word is
-held for two cycles, lanes 0 to 3 working in the even cycle and lanes 4 to 7 in
-the odd one.
+slot's flags. At LANES = 4 each word is held for two cycles, elements 0 to 3 of
+the word being used in the even cycle and elements 4 to 7 in the odd one. At
+LANES = 8 word c goes out in cycle c.
 
 A row is in flight from its first slot until its dQ record has left the result
 stream. At most 32 rows are in flight, which is what the dQ accumulators hold.
@@ -267,8 +293,8 @@ When 32 rows are in flight the top issues empty slots. A stalled result stream
 therefore stops slot issue only after 32 rows.
 
 Peak throughput is one coordinate per partition per slot, which is 4 / S
-coordinates per cycle for the unit. This is 0.5 at LANES = 8 and 0.25 at
-LANES = 4.
+coordinates per cycle for the unit. This is 0.25 at LANES = 4 and 0.5 at
+LANES = 8.
 
 3.5 Partition pipeline
 ----------------------
@@ -277,22 +303,33 @@ Phase 1 of a slot reads the eight 128-bit words of k[j] and v[j] in the slot's
 cycles and forms both dot products, and grad_scalar forms s, p and ds. Phase 2
 starts a fixed number of cycles later and applies ds to LANES elements per
 cycle. The offset follows from the arithmetic latencies of the common package,
-and the RTL derives it from them. With the planned latencies (FP32 add and
-multiply 2 cycles, BF16 product 1, pexp 4) it is 36 cycles after the input
-registers at LANES = 8, made up as below.
+and the RTL derives it from them. The latencies as built are listed below.
+
+===========================  =======
+Operation                    Latency
+===========================  =======
+BF16 product                 1
+FP32 add                     2
+FP32 by BF16 multiply        2
+FP32 multiply                3
+pexp                         5
+===========================  =======
+
+The offset is 48 cycles after the input registers at LANES = 4, made up as
+below.
 
 * 3 cycles for the tile memory read (address register, macro, read register)
-* 7 cycles until the last word of the slot is read
+* 15 cycles until the last word of the slot is read
 * 13 cycles for its product and the six adder levels of the tree
-* 12 cycles for the scalar chain (three multiplies and one subtraction of 2
-  cycles each, and pexp of 4)
+* 16 cycles for the scalar chain (three multiplies of 3 cycles, one
+  subtraction of 2 and pexp of 5)
 * 1 cycle until the first product ds * q[i] leaves its multiplier
 
-At LANES = 4 the words take 15 cycles instead of 7 and the offset is 44 cycles.
+At LANES = 8 the words take 7 cycles instead of 15 and the offset is 40 cycles.
 The q and k words that phase 2 needs travel in delay lines, so neither the
-broadcast nor the K memory is read twice. At LANES = 8 the lines hold 36 stages
-of q and 33 of k at 128 bits, 8,832 flops per partition. At LANES = 4 they hold
-44 and 41 stages at 64 bits, 5,440 flops.
+broadcast nor the K memory is read twice. At LANES = 4 the lines hold 48 stages
+of q and 45 of k at 64 bits, 5,952 flops per partition. At LANES = 8 they hold
+40 and 37 stages at 128 bits, 9,856 flops.
 
 3.6 Key-gradient loop
 ---------------------
@@ -351,9 +388,9 @@ ever added.
 The partial of the current row lives in four two-port 64x64 files. File f holds
 elements 8w + 2f (bits 31:0) and 8w + 2f + 1 (bits 63:32) of word w at address
 8 * row_tag + w, where row_tag is the row sequence number mod 8. The files hold
-8 rows, which covers the rows between phase 1 and phase 2. Phase 2 runs 36
-cycles (4.5 slots) behind phase 1 at LANES = 8 and 44 cycles (2.75 slots) at
-LANES = 4, so at most 6 rows lie between them and a tag is never reused while
+8 rows, which covers the rows between phase 1 and phase 2. Phase 2 runs 48
+cycles (3 slots) behind phase 1 at LANES = 4 and 40 cycles (5 slots) at
+LANES = 8, so at most 6 rows lie between them and a tag is never reused while
 its row is in the pipeline. Phase 2 reads, adds and writes the partial with the same L as dK.
 In a row's first slot the addend is +0.0 and nothing is read.
 
@@ -362,28 +399,36 @@ instead of writing it back, words 0 to 7 in order, at the same cycles in all
 four partitions. A partition that is idle in that slot but had coordinates in
 the row reads its partial through the free read port and sends it in the same
 cycles. A partition with no coordinate in the row sends +0.0 words. The top
-adds the four words of each cycle (LANES lanes of the four-input sum of section
-2.4) and writes the row's dQ into its accumulators. These are four single-port
-64x256 banks that hold 32 rows, word w of accumulator row r in bank w mod 4 at
-address 2r + w / 4. The record then waits for the result stream, 8 beats a row.
+forms the four-input sum of section 2.4 at the lane rate. At LANES = 4 a
+partial word arrives at most every second cycle, and 12 adders (three per lane)
+add its low half in one cycle and its high half in the next. The partial bus
+stages are given in section 7.1. The row's dQ is written into the
+accumulators, four single-port 64x256 banks that hold 32 rows, word w of
+accumulator row r in bank w mod 4 at address 2r + w / 4. The record then waits
+for the result stream, 8 beats a row.
 
 3.8 Tile switch
 ---------------
 
 After the last slot of the row that carries tile_end the top stops issuing
-slots. It waits until the last partial of that row has arrived and all dQ
-records of the tile has left the result stream, then waits at least 8 more cycles
-(16 at LANES = 4) so that the last dK writes are done. It then runs two
-transfers at once: the dK readout, 1,024 reads at most one per cycle, and the K
-and V load of the next tile, one tile beat per cycle at most as beats arrive.
-The readout is paced by credit from a 16-entry result FIFO. A read command
-reaches the FIFO after about 10 cycles (the broadcast stages, R = 5 in the
-partition and the input register). The 16 credits cover that round trip and
-keep the readout at one word per cycle while the result stream takes a beat
-per cycle. When both are complete it pulses bc_tile and starts the next tile's rows
-with the grid restarted from cycle 0. The row number within the tile restarts at
-0, and SCALE is sampled again. The last tile's dK is read out without waiting
-for a next tile.
+slots. It waits until every dQ record of the tile has left the result stream,
+then drains for max(8, S) more cycles (16 at LANES = 4) so that the last dK
+writes are done. It then runs two transfers at once: the dK readout, 1,024
+reads at most one per cycle, and the K and V load of the next tile, one tile
+beat per cycle at most as beats arrive.
+
+The dK words are buffered in the dQ accumulator banks, which are empty once
+the last dQ record has left. A key's 8 words fill one accumulator row in the
+layout of section 3.7. The readout is paced by 256 credits, one per word of
+the banks, so the partitions are read at full rate even against a stalled
+result stream. A credit returns when its word has been read out of the banks
+into the result FIFO. The result stream is fed from a 4-entry FIFO through a
+2-entry output stage, so res_ready drives only the stage's control flops.
+
+When both transfers are complete the top pulses bc_tile and starts the next
+tile's rows with the grid restarted from cycle 0. The row number within the
+tile restarts at 0, and SCALE is sampled again. The last tile's dK is read out
+without waiting for a next tile.
 
 A switch costs at least the 1,024 dK beats on the result stream. With the drain
 and the last row's pipeline it costs about 1,100 cycles (estimate).
@@ -400,29 +445,34 @@ row's dQ record has left. The first tile load and one switch are inside this
 window. The testbench's workload run reports the rate as coord_rate, and
 sign-off reads it as bench_coord_rate.
 
-At LANES = 8 each row takes 8 slots of 8 cycles. The estimate is shown below.
+At LANES = 4 each row takes 8 slots of 16 cycles. The estimate is shown below.
 
-===============================  ============  ===========
-Item                             Cycles        Coordinates
-===============================  ============  ===========
-512 rows of 8 slots of 8 cycles  32,768        16,384
-First tile load                  1,024
-Tile switch (estimate)           about 1,100
-Total                            about 34,900  16,384
-===============================  ============  ===========
+================================  ============  ===========
+Item                              Cycles        Coordinates
+================================  ============  ===========
+512 rows of 8 slots of 16 cycles  65,536        16,384
+First tile load                   1,024
+Tile switch (estimate)            about 1,100
+Total                             about 67,660  16,384
+================================  ============  ===========
 
-This gives 16,384 / 34,900 = 0.469 coordinates per cycle against the required
-0.45, which is 90% of the peak of 0.5. A tile of R rows of this pattern reaches
-0.45 on its own only if 32R / (64R + 1,100) >= 0.45, that is R >= 155. At
-LANES = 4 the same arithmetic gives 16,384 / (65,536 + 2,124) = 0.242 against
-0.225.
+This gives 16,384 / 67,660 = 0.242 coordinates per cycle against 0.225, which
+is 90% of the 4-lane peak of 0.25. The workload run of the testbench
+(test=workload) measured 0.2417.
+
+The locked sign-off goal of 0.45 coordinates per cycle is written for
+LANES = 8, where it is 90% of the peak of 0.5. The same arithmetic gives
+16,384 / 34,900 = 0.469 at LANES = 8, and an earlier bench run at LANES = 8
+measured 0.4683. A tile of R rows of this pattern reaches 0.45 on its own only
+if 32R / (64R + 1,100) >= 0.45, that is R >= 155. At LANES = 4 the design
+cannot reach the locked goal.
 
 4 Memories
 ==========
 
 The unit has 48 macros, 40 in the partitions and 8 at the top. They are the
 ASAP7 platform's fake SRAMs, whose views are typical only, so all figures that
-rest on them (access time, area, power) is an estimate. The macros are listed
+rest on them (access time, area, power) are estimates. The macros are listed
 below with the size that each use needs.
 
 ===========================  =========  =================  =====  =====================================
@@ -469,7 +519,18 @@ mux bypasses the divider, and all scanned registers then run on clk.
 Each domain has a separate reset: rst_n (core), axi_rst_n (AXI) and trst_n (TAP).
 rst_n and axi_rst_n are asserted asynchronously and released through a
 synchronizer after two edges of their clock. The partitions receive the core
-reset through the boundary register of the top and their input register.
+reset through two register stages of the top (at the middle of the strip and
+under each partition) and their input register, and the BIST controls pass
+the same stages. The
+stream handshakes on the west edge and the result handshake on the east edge
+are gated by their own copies of the core reset synchronizer and of the BIST
+run flag, placed beside the ports, because one synchronizer could not reach
+ports about 300 um apart in a cycle. The side copies may release one cycle
+before or after the core synchronizer, which is harmless because the readies
+and res_valid come from registers that the datapath reset holds low until a
+cycle after the core release. The run flag copies lag by one cycle, so a
+transfer can still complete in the first cycle of a BIST run, and the
+datapath reset then discards it with the other work.
 Registers use a synchronous reset or none, because the ASAP7 scan flops have no
 asynchronous reset. The TAP is the exception. Its state, instruction register
 and test controls have an asynchronous clear from trst_n, because tck may be
@@ -477,29 +538,52 @@ stopped at power-up, and they are outside the scan chains. In test mode the
 synchronizer outputs are bypassed and the reset ports drive the resets
 directly, where scan can control them.
 
-The modes are listed below.
+The modes are listed below with their constraint files.
 
-=======  ==============  ============================================
-Mode     Levels          Conditions
-=======  ==============  ============================================
-func     top, partition  BIST collars off, test_mode 0, clk at 833 ps
-bist     top, partition  BIST collars on, clk at 833 ps
-tap      top             Collars free, TAP paths timed with the core
-shift    top, partition  test_mode 1, scan_en 1, clk at 10 ns
-capture  top, partition  test_mode 1, scan_en 0, clk at 10 ns
-=======  ==============  ============================================
+=======  ============================================  ===============  ===================
+Mode     Conditions                                    Top              Partition
+=======  ============================================  ===============  ===================
+func     BIST collars off, test_mode 0, clk at 833 ps  sbu_func.sdc     sbu_part_func.sdc
+bist     BIST collars on, clk at 833 ps                sbu_bist.sdc     sbu_part_bist.sdc
+tap      Collars free, TAP paths timed with the core   sbu_tap.sdc
+shift    test_mode 1, scan_en 1, clk at 10 ns          sbu_shift.sdc    sbu_part_shift.sdc
+capture  test_mode 1, scan_en 0, clk at 10 ns          sbu_capture.sdc  sbu_part_capture.sdc
+=======  ============================================  ===============  ===================
 
 test_mode comes from the TAP instruction register (Test and Register Map,
-section 2).
+section 2). A mode file sets only its case analysis and reads the shared files
+of its level, one per clock or interface. These are listed below.
+
+===========  =================================================================
+Level        Shared files
+===========  =================================================================
+Top          clocks, boundary, streams, results, axi, tap, scan, resets,
+             crossings
+Partition    clocks, boundary, ports
+===========  =================================================================
+
+There are no multicycle paths, and the only false paths are hold-only paths
+from the asynchronous reset inputs and the tck crossings.
 
 6 Floorplan
 ===========
 
-The die is 516 um by 369 um, a 1.4:1 rectangle, wider than tall. The top
+The planned die is 516 um by 369 um, a 1.4:1 rectangle, wider than tall. The top
 occupies a strip 92 um tall along the whole south edge. The four partitions,
 120 um by 272 um each, stand side by side on the strip, u_part0 at the west end,
 with plain channels of at most 12 um between them. These are the first
-estimates, and trial synthesis and the placement grid set the final outline.
+estimates, and the flow sets the outline from the synthesized netlist by the
+same rules (63% utilization, the 1.4:1 ratio and the strip). The outlines at
+LANES = 4 are given in the table below.
+
+==========  =============  =============
+Level       Planned (um)   LANES = 4 (um)
+==========  =============  =============
+sbu_part    120 x 272      125.7 x 293.8
+sbu         516 x 369      539.6 x 386.6
+==========  =============  =============
+
+The derivation below is that of the plan.
 
 6.1 Partition size
 ------------------
@@ -517,7 +601,8 @@ Standard cells, about 70,000 instances  about 10,500
 Total                                   about 20,500
 ======================================  ============
 
-The cell figure counts scan flops, 8,832 delay-line flops and about
+This is the plan. Synthesis gave 79,841 cells at LANES = 4 (section 1). The
+cell figure counts scan flops, the delay-line flops and about
 700 um2 of hold buffers on the 1,914 macro input pins. At 63% the partition
 needs 20,500 / 0.63 = 32,540 um2, and 120 um x 272 um = 32,640 um2. The height
 holds the key and value memories stacked on the west edge (168 um) and the four
@@ -532,8 +617,8 @@ fakeram_256x128 plus its pin clearance. The four query-gradient accumulators
 stand in one row, 4 x 33.25 = 133 um wide, because two stacked (93.6 um) do not
 fit the strip. The 1.4:1 ratio gives 516 / 1.4 = 369 um, and 92 + 272 = 364 um
 leaves 5 um along the north edge. The strip holds the same macro area as a
-partition (9,969 um2) and about 4,500 um2 of cells for 30,000 instances
-(estimate) in 47,472 um2. The rest of the strip holds the bus stages and the
+partition (9,969 um2) and about 4,500 um2 of cells for the 30,000 planned
+instances in 47,472 um2. Synthesis gave 71,802 cells at the top (section 1). The rest of the strip holds the bus stages and the
 clock trunk.
 
 6.3 Placement
@@ -580,28 +665,43 @@ With about 95 ps of clock-to-output of an LVT scan flop at SS, 30 ps of setup
 and 25 ps of uncertainty, a stage uses about 290 ps and leaves about 540 ps for
 the fan-out of 256 bits into four branches.
 
-The broadcast starts at the row register at the west end. Its stages are listed
-below, with the longest wire of each.
+The broadcast starts at the row register at the west end. Every partition
+sees four stages of the top, listed below with the longest wire that each
+drives (estimated from the floorplan), and the coordinate fields pass the same
+stages.
 
-========================  ================================  ============
-Stage                     Placed                            Longest wire
-========================  ================================  ============
-Source register           West end of the strip             about 220 um
-Centre register           Middle of the strip (x = 258 um)  about 200 um
-Partition register        Strip, under each partition       about 150 um
+========================  =========================================  ============
+Stage                     Placed                                     Longest wire
+========================  =========================================  ============
+Source register           West end of the strip                      about 220 um
+Centre register           Middle of the strip (x = 258 um)           about 130 um
+Pair register             Over each pair of partitions (x = 130 um   about 70 um
+                          and x = 390 um)
+Partition register        Strip, under each partition                about 150 um
 Partition input register  bc_in, inside the partition
-========================  ================================  ============
+========================  =========================================  ============
 
-Without the centre stage the wire from the west end to u_part3 would be about
-420 um, which one cycle does not allow. All partitions get the same depth, and the
-coordinate fields and the partition reset pass the same stages.
+A single stage from the centre to the far partition ran 357 um, which one
+cycle does not allow at the slow corner, so the pair stage was added.
 
-The partial bus follows the same rule. Its top-side input register stands under
-each partition. The sum of u_part0 and u_part1 is formed between those two
-partitions, and from there about 330 um of wire remain to the accumulators at
-the east end. That path needs one more register stage, and the sum of
-u_part2 and u_part3 gets one as well so that both halves reach the final add in
-the same cycle.
+The partial bus follows the same rule, with the stages listed below. Every
+partition sees the same depth, so the four words of a cycle reach the final
+add together.
+
+====================  ================================================================
+Stage                 Placed
+====================  ================================================================
+Input register        Under each partition, at the edge that faces its partner
+Pair sum              P0 + P1 between u_part0 and u_part1, P2 + P3 between u_part2 and
+                      u_part3
+West and east stage   West stage at the middle of the strip (x = 258 um), east stage
+                      beside P2 + P3
+Final add             Beside the accumulator banks at the east end
+====================  ================================================================
+
+Every wire of the partial bus stays within about 200 um. During a tile switch
+the same stages carry the dK words, which never meet a partial because the
+readout starts only after the drain.
 
 7.2 Partition ports
 -------------------

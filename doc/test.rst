@@ -64,9 +64,17 @@ The manufacturer field is zero, which is not an assigned JEDEC code.
 
 Each partition has an engine for its 10 macros, and the top has one for
 its 8 macros. The top engine starts the four partition engines with its own
-run, through the partition boundary registers, and collects their results. A run is requested by writing
-BIST_CTRL over AXI4-Lite or by the BIST_START instruction. A request while a run
-is in progress is ignored. While the run lasts, bist_en holds the memory
+run, through the partition boundary registers, and collects their results.
+Because the top macros lie along the whole strip, the top engine compares the
+read data at each macro and sends only a mismatch flag back to the engine.
+
+A run is requested by writing BIST_CTRL over AXI4-Lite or by the BIST_START
+instruction. The AXI request is a pulse on axi_clk. The TAP request is a pulse
+of one tck period, synchronized to clk, and only its rising edge counts. A
+request that is already high when the core reset is released does not start a
+run, and a request while a run is in progress is ignored. A partition counts
+as finished only after its done flag has been seen low in the run, because
+the flag is held from the last run and arrives through boundary registers. While the run lasts, bist_en holds the memory
 collars on their BIST ports. Its effect on the streams is given in the Interface
 document, section 7.2. BIST runs at 1.2 GHz in the bist mode.
 
@@ -167,8 +175,8 @@ partition's over its 8 segments.
 With N_top scan flops at the top and N_part in a partition, each chain holds
 N_top / 32 + N_part / 8 flops, rounded. The two rounded splits make chains differ
 by at most 2 flops, which is within the 2% limit for any chain of 100 flops or
-more. The delay lines alone put 8,832 flops into each partition at LANES = 8,
-so a chain has about 1,100 flops or more and the difference is about 0.2%.
+more. The delay lines alone put 5,952 flops into each partition at LANES = 4,
+so a chain has about 750 flops or more and the difference is about 0.3%.
 
 A lockup latch stands wherever a chain crosses a partition boundary, into and
 out of the partition, and wherever it passes between the clk and axi_clk
