@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : Ossa-SBU partition and top, from RTL to placed views
+# Makefile : Ossa-SBU partition and top, from RTL to layout views
 # ============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -12,7 +12,7 @@ include flow/asap7.mk
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all part top counts images check-floorplan check-floorplan-part check-floorplan-top \
+.PHONY: all part top route-part final-part counts images check-floorplan check-floorplan-part check-floorplan-top \
     check-floorplan-case clean-part clean-top FORCE
 
 all: part top
@@ -29,6 +29,10 @@ TOP_RTL     := $(PART_RTL) $(TOP_PKGS) $(filter-out $(TOP_PKGS),$(sort $(wildcar
 
 PART_SDC := constraints/sbu_part_func.sdc
 TOP_SDC  := constraints/sbu_func.sdc
+
+# The mode files source their shared parts, which count as inputs too.
+PART_SDC_FILES := $(PART_SDC) $(sort $(wildcard constraints/part/*.sdc))
+TOP_SDC_FILES  := $(TOP_SDC) $(sort $(wildcard constraints/top/*.sdc))
 
 PART := $(BUILD)/sbu_part
 TOP  := $(BUILD)/sbu
@@ -48,7 +52,7 @@ PART_MACRO_LIBS := $(call macro_libs,$(PART_MACROS))
 PART_MACRO_LEFS := $(call macro_lefs,$(PART_MACROS))
 
 $(PART)/synth.stamp: FORCE | $(PART)
-	@$(PYTHON) flow/stamp.py $@ $(PART_RTL) tools/synth.tcl $(PART_SDC) flow/asap7.mk \
+	@$(PYTHON) flow/stamp.py $@ $(PART_RTL) tools/synth.tcl $(PART_SDC_FILES) flow/asap7.mk \
 	  -- "$(SLOW_CELL_LIBS) $(PART_MACRO_LIBS) $(DONT_USE)"
 
 $(PART)/synth.v: $(PART)/synth.stamp
@@ -63,7 +67,7 @@ PART_LAYOUT_ENV = SDC_FILE=$(PART_SDC) CELL_LIBS="$(SLOW_CELL_LIBS)" \
     MACRO_LIBS="$(PART_MACRO_LIBS)" MACRO_LEFS="$(PART_MACRO_LEFS)"
 
 $(PART)/floorplan.stamp: $(PART)/synth.v FORCE
-	@$(PYTHON) flow/stamp.py $@ $< $(FLOORPLAN_SCRIPTS) flow/pdn_sbu_part.tcl $(PART_SDC)
+	@$(PYTHON) flow/stamp.py $@ $< $(FLOORPLAN_SCRIPTS) flow/pdn_sbu_part.tcl $(PART_SDC_FILES)
 
 $(PART)/floorplan.odb: $(PART)/floorplan.stamp
 	$(PYTHON) flow/floorplan.py --level sbu_part --netlist $(PART)/synth.v \
@@ -79,10 +83,78 @@ $(PART)/floorplan.odb: $(PART)/floorplan.stamp
 
 $(PART)/place.stamp: $(PART)/floorplan.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< flow/place.tcl tools/hooks/place.tcl $(LAYOUT_COMMON) \
-	  flow/settings_sbu_part.tcl $(PART_SDC)
+	  flow/settings_sbu_part.tcl $(PART_SDC_FILES)
 
 $(PART)/place.odb: $(PART)/place.stamp
 	$(call run_layout,sbu_part,flow/place.tcl,place.log,$(PART_LAYOUT_ENV))
+
+# ----------------------------------------------------------------------------
+# Partition: scan chains
+# ----------------------------------------------------------------------------
+
+PART_STAGE_INPUTS = $(LAYOUT_COMMON) flow/settings_sbu_part.tcl $(PART_SDC_FILES)
+
+$(PART)/scan.stamp: $(PART)/place.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/scan.tcl flow/scan_stitch.tcl flow/scan_trace.tcl \
+	  $(PART_STAGE_INPUTS)
+
+$(PART)/scan.odb: $(PART)/scan.stamp
+	$(call run_layout,sbu_part,flow/scan.tcl,scan.log,$(PART_LAYOUT_ENV))
+
+$(PART)/scan_chains.txt: $(PART)/scan.odb
+
+# ----------------------------------------------------------------------------
+# Partition: clock tree and timing repair at both corners
+# ----------------------------------------------------------------------------
+
+PART_REPAIR_ENV = $(PART_LAYOUT_ENV) CORNERS="slow fast" \
+    SLOW_CELL_LIBS="$(SLOW_CELL_LIBS)" FAST_CELL_LIBS="$(FAST_CELL_LIBS)"
+
+$(PART)/cts.stamp: $(PART)/scan.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/cts.tcl $(wildcard tools/hooks/cts.tcl) $(PART_STAGE_INPUTS)
+
+$(PART)/cts.odb: $(PART)/cts.stamp
+	$(call run_layout,sbu_part,flow/cts.tcl,cts.log,$(PART_REPAIR_ENV))
+
+# ----------------------------------------------------------------------------
+# Partition: global and detailed routing
+# ----------------------------------------------------------------------------
+
+$(PART)/groute.stamp: $(PART)/cts.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/groute.tcl $(wildcard tools/hooks/groute.tcl) \
+	  $(PART_STAGE_INPUTS)
+
+$(PART)/groute.odb: $(PART)/groute.stamp
+	$(call run_layout,sbu_part,flow/groute.tcl,groute.log,$(PART_REPAIR_ENV))
+
+$(PART)/route.stamp: $(PART)/groute.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(PART)/groute_summary.rpt flow/route.tcl \
+	  $(wildcard tools/hooks/route.tcl) $(PART_STAGE_INPUTS)
+
+$(PART)/route.odb: $(PART)/route.stamp
+	$(call run_layout,sbu_part,flow/route.tcl,route.log,$(PART_REPAIR_ENV))
+
+# ----------------------------------------------------------------------------
+# Partition: fill, final database, netlist and GDS
+# ----------------------------------------------------------------------------
+
+$(PART)/final.stamp: $(PART)/route.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/final.tcl flow/scan_trace.tcl $(PART_STAGE_INPUTS)
+
+$(PART)/final.odb: $(PART)/final.stamp
+	$(call run_layout,sbu_part,flow/final.tcl,final.log,$(PART_LAYOUT_ENV))
+
+$(PART)/final.def $(PART)/sbu_part.v $(PART)/sbu_part_scan_chains.txt: $(PART)/final.odb
+
+# The fake memories have no layout, so their cells stay empty in the GDS.
+$(PART)/sbu_part.gds: $(PART)/final.def flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --def $< --top sbu_part --out $@ \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(PART_MACRO_LEFS) \
+	  --gds $(CELL_GDS) --allow-empty 'fake.*' > $(PART)/gds.log 2>&1 \
+	  || { tail -20 $(PART)/gds.log; exit 1; }
+
+route-part: $(PART)/route.odb
+final-part: $(PART)/sbu_part.gds $(PART)/sbu_part.v $(PART)/sbu_part_scan_chains.txt $(PART)/sbu_part.png
 
 # ----------------------------------------------------------------------------
 # Partition: abstract and timing views
@@ -93,7 +165,7 @@ PART_VIEWS := $(PART)/sbu_part.lef $(PART)/sbu_part_slow.lib $(PART)/sbu_part_fa
 VIEW_ENV = $(PART_LAYOUT_ENV) SBU_VIEW_SDC=1
 
 $(PART)/abstract.stamp: $(PART)/place.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/abstract.tcl $(LAYOUT_COMMON) $(PART_SDC)
+	@$(PYTHON) flow/stamp.py $@ $< flow/abstract.tcl $(LAYOUT_COMMON) $(PART_SDC_FILES)
 
 # Each corner's view comes from a session of its own, because a session with
 # several corners gives every view the slow clock-to-output.
@@ -106,7 +178,7 @@ $(PART)/sbu_part.lef: $(PART)/abstract.stamp
 
 $(filter %.lib,$(PART_VIEWS)): $(PART)/sbu_part.lef
 
-part: $(PART_VIEWS) $(PART)/sbu_part.png
+part: $(PART_VIEWS) final-part
 
 # ----------------------------------------------------------------------------
 # Top: synthesis with the partitions as black boxes
@@ -116,7 +188,7 @@ TOP_MACRO_LIBS := $(call macro_libs,$(TOP_MACROS))
 TOP_MACRO_LEFS := $(call macro_lefs,$(TOP_MACROS))
 
 $(TOP)/synth.stamp: FORCE | $(TOP)
-	@$(PYTHON) flow/stamp.py $@ $(TOP_RTL) tools/synth.tcl $(TOP_SDC) flow/asap7.mk \
+	@$(PYTHON) flow/stamp.py $@ $(TOP_RTL) tools/synth.tcl $(TOP_SDC_FILES) flow/asap7.mk \
 	  -- "$(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(DONT_USE)"
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
@@ -132,7 +204,7 @@ TOP_LAYOUT_ENV = SDC_FILE=$(TOP_SDC) CELL_LIBS="$(SLOW_CELL_LIBS)" \
     MACRO_LEFS="$(TOP_MACRO_LEFS) $(PART)/sbu_part.lef"
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v $(PART_VIEWS) FORCE
-	@$(PYTHON) flow/stamp.py $@ $< $(PART_VIEWS) $(FLOORPLAN_SCRIPTS) flow/pdn_sbu.tcl $(TOP_SDC)
+	@$(PYTHON) flow/stamp.py $@ $< $(PART_VIEWS) $(FLOORPLAN_SCRIPTS) flow/pdn_sbu.tcl $(TOP_SDC_FILES)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(PYTHON) flow/floorplan.py --level sbu --netlist $(TOP)/synth.v \
@@ -148,7 +220,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 
 $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< flow/place.tcl tools/hooks/place.tcl $(LAYOUT_COMMON) \
-	  flow/settings_sbu.tcl $(TOP_SDC)
+	  flow/settings_sbu.tcl $(TOP_SDC_FILES)
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_layout,sbu,flow/place.tcl,place.log,$(TOP_LAYOUT_ENV))
@@ -159,20 +231,21 @@ top: $(TOP)/place.odb $(TOP)/sbu.png
 # Pictures, counts and checks
 # ----------------------------------------------------------------------------
 
-# The pictures are drawn by the open tool from the placed DEF.
+# The pictures are drawn by the open tool, of the routed partition and the
+# placed top.
 define draw_image
 	@echo "picture: $(1)"
-	@LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	@LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1) IMAGE_DEF=$(3) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	MACRO_LEFS="$(2)" QT_QPA_PLATFORM=offscreen \
 	  timeout 600 $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(BUILD)/$(1)/image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/image.log; exit 1; }
 endef
 
-$(PART)/sbu_part.png: $(PART)/place.odb flow/image.tcl
-	$(call draw_image,sbu_part,$(PART_MACRO_LEFS))
+$(PART)/sbu_part.png: $(PART)/final.def flow/image.tcl
+	$(call draw_image,sbu_part,$(PART_MACRO_LEFS),$(PART)/final.def)
 
 $(TOP)/sbu.png: $(TOP)/place.odb flow/image.tcl
-	$(call draw_image,sbu,$(TOP_MACRO_LEFS) $(PART)/sbu_part.lef)
+	$(call draw_image,sbu,$(TOP_MACRO_LEFS) $(PART)/sbu_part.lef,$(TOP)/place.def)
 
 images: $(PART)/sbu_part.png $(TOP)/sbu.png
 

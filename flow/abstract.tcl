@@ -7,7 +7,7 @@ source flow/common.tcl
 set corner $::env(VIEW_CORNER)
 
 read_db $stage_dir/place.odb
-read_sdc $::env(SDC_FILE)
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -28,6 +28,7 @@ TYP_CELL_LIBS  := $(call cell_libs,TT)
 
 TECH_LEF  := $(ASAP7_LEF)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_TAGS),$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS  := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # ----------------------------------------------------------------------------
 # Memories

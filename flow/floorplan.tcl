@@ -6,7 +6,7 @@ source flow/common.tcl
 
 read_verilog $stage_dir/synth.v
 link_design $level
-read_sdc $::env(SDC_FILE)
+read_constraints
 
 # ----------------------------------------------------------------------------
 # Outline and macros

@@ -5,11 +5,50 @@
 source flow/common.tcl
 
 read_db $stage_dir/floorplan.odb
-read_sdc $::env(SDC_FILE)
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Memory pin bands
+# ----------------------------------------------------------------------------
+
+# Each memory brings hundreds of pins to one edge, and the logic packed in
+# front of it overflowed the global route. A band of lower density keeps
+# room for those wires.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set halo [expr {round($macro_halo * $micron)}]
+set band [expr {round($pin_band_width * $micron)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set pins_x {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend pins_x $x
+        }
+    }
+    set pins_mean [expr {[tcl::mathop::+ {*}$pins_x] / [llength $pins_x]}]
+    if {$pins_mean < ([$box xMin] + [$box xMax]) / 2} {
+        set x1 [expr {[$box xMin] - $halo}]
+        set x0 [expr {$x1 - $band}]
+    } else {
+        set x0 [expr {[$box xMax] + $halo}]
+        set x1 [expr {$x0 + $band}]
+    }
+    set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+    $blockage setSoft
+    $blockage setMaxDensity $pin_band_density
+}
 
 # ----------------------------------------------------------------------------
 # Global placement

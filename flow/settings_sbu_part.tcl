@@ -43,4 +43,42 @@ set routing_layers         M1-M6
 set signal_layers          M2-M6
 set clock_layers           M4-M6
 set place_density          0.70
+set pin_band_width         8.64
+set pin_band_density       50
 set tap_distance           25
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set scan_chains            8
+set scan_cell_pattern      {^SDFH}
+set scan_band              2.16
+set scan_balance_max       0.02
+set scan_inverter          INVx2_ASAP7_75t_R
+set sync_first_stages      {*.meta$*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_max_skew           40
+set clock_wire_layer       M5
+set hold_margin            10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_layer_adjustment 0.15
+set route_iterations     100
+set route_setup_target     -42
+# Overflow is counted against the global router's derated capacity. A global
+# route with 42 such edges, all one track over where the router still found
+# free tracks, routed with no marker (runs/partition_first_route.rst),
+# so the detailed router's own check is the gate beyond this count.
+set route_overflow_max     60
+# One filler pair per threshold, because rows take the implant of the cells
+# beside a gap
+set filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -68,6 +68,11 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
+# Used only by the top's RTL, which the partition's bench runs around it
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
