@@ -91,7 +91,8 @@
  "macros": [
   "fakeram_256x128",
   "fakeram7_64x256",
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "fakeram_256x64"
  ],
  "platform": "asap7",
  "flow": {

@@ -64,6 +64,7 @@ drops the soft density bands, which the open tools' DEF reader rejects.
 ==========  ==========  ==========  ===========  ============  ==========  =====
 Stage       WNS (ps)    Hold (ps)   Insertion    Skew (ps)     Overflow    DRC
 ==========  ==========  ==========  ===========  ============  ==========  =====
+place       -39.3       -6.7        ideal        n/a           n/a         n/a
 groute      12.7        10.5        325 / 371    60.8 / 42.8   42 edges    n/a
 route       16.9        8.0         290 / 330    54.2 / 39.6   n/a         0
 ==========  ==========  ==========  ===========  ============  ==========  =====
