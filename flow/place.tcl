@@ -18,12 +18,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Each memory brings hundreds of pins to one edge, and the logic packed in
 # front of it overflowed the global route. A band of lower density keeps
 # room for those wires.
+# The top level sets no band, and its hardened partitions never get one.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set halo [expr {round($macro_halo * $micron)}]
-set band [expr {round($pin_band_width * $micron)}]
+set band_masters {}
+if {[info exists pin_band_width]} {
+    set halo [expr {round($macro_halo * $micron)}]
+    set band [expr {round($pin_band_width * $micron)}]
+    set band_masters {fakeram* fakeregfile*}
+}
 foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
     if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {![string match [lindex $band_masters 0] $master] && ![string match [lindex $band_masters 1] $master]} {
         continue
     }
     set box [$inst getBBox]

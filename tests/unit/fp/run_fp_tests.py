@@ -32,7 +32,7 @@ RESULT = re.compile(r"^RESULT (\w+) vectors (\d+) compared (\d+) mismatches (\d+
 
 def build(work, threads):
     objects = work / "obj"
-    command = ["verilator", "--binary", "--timing", "-Wall",
+    command = ["verilator", "--binary", "--timing", "-Wall", "-Wno-UNUSEDPARAM",
                "--timescale", "1ns/1ps", "--top-module", "fp_unit_tb", "-j", str(threads),
                "--Mdir", str(objects), "-o", "fp_unit_tb"]
     command += [str(ROOT / source) for source in SOURCES]
