@@ -170,7 +170,10 @@ listed below in the same form.
        synchronizer on clk, on assertion and on release, and each axi_clk high
        phase lasts a full clk period.
      - test=resets (rst_n asserted in each clk cycle of an AXI write and of a
-       read) and sign-off timing of the axi_clk pulse width (planned)
+       read), with the bench's check that every axi_clk_out phase outside
+       test mode lasts a whole clk period, which fails on a divider cleared
+       straight from rst_n; sign-off timing of the axi_clk pulse width
+       (planned)
    * - C4
      - A row with coordinates in two tiles gives one dQ record per tile. A
        receiver that expects one record per row keeps only one of them and

@@ -236,6 +236,31 @@ module sbu_tb;
     cycle <= cycle + 1;
   end
 
+  // axi_clk_out pulse width
+  // Outside test mode every phase of the forwarded clock lasts a whole clk
+  // period, also when rst_n stops and restarts the divider. Only the tap run
+  // loads SCAN, which switches the clock to clk itself, so it is left out.
+  initial begin : axi_clock_width
+    real     period_ns;
+    realtime last_edge;
+    realtime shortest;
+    period_ns = 0.833;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    shortest  = period_ns * 1ns - 2ps;
+    if (!$test$plusargs("test=tap")) begin
+      @(posedge rst_n);
+      @(axi_clk_out);
+      last_edge = $realtime;
+      forever begin
+        @(axi_clk_out);
+        if ($realtime - last_edge < shortest) begin
+          fail($sformatf("axi_clk_out phase of %0t, shorter than a clk period", $realtime - last_edge));
+        end
+        last_edge = $realtime;
+      end
+    end
+  end
+
   // Resets start high and fall 1 ps later, so that registers with an
   // asynchronous clear see an edge even while their clock is stopped
   initial begin : reset_start
