@@ -7,7 +7,8 @@ design  = "designs/sbu_part.json"
 
 [files]
 synth = "build/sbu_part/synth.v"
-def   = "build/sbu_part/place.def"
+def   = "build/sbu_part/final.def"
+gds   = "build/sbu_part/sbu_part.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

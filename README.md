@@ -83,8 +83,10 @@ The test command, which CI runs, is `bash .ci/run`. It runs the reference
 model's tests, checks that the generated files are current, runs the FP32
 library's unit tests, runs `signoff run --only lock,design,bench,mutants` at
 both levels, builds the partition to GDS and the top to placement with
-`make part top`, checks the floorplan, and runs `signoff run --early` on both
-placed levels.
+`make part top`, checks the floorplan, and runs `signoff run --early` on the
+partition's final DEF and the top's placed DEF (the partition's placed DEF
+still carries the soft density bands, which the sign-off's DEF reader
+rejects).
 
 | Command | Does |
 |---|---|
