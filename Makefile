@@ -164,8 +164,8 @@ PART_VIEWS := $(PART)/sbu_part.lef $(PART)/sbu_part_slow.lib $(PART)/sbu_part_fa
     $(PART)/sbu_part_typ.lib
 VIEW_ENV = $(PART_LAYOUT_ENV) SBU_VIEW_SDC=1
 
-$(PART)/abstract.stamp: $(PART)/place.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/abstract.tcl $(LAYOUT_COMMON) $(PART_SDC_FILES)
+$(PART)/abstract.stamp: $(PART)/final.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(PART)/route.spef flow/abstract.tcl $(LAYOUT_COMMON) $(PART_SDC_FILES)
 
 # Each corner's view comes from a session of its own, because a session with
 # several corners gives every view the slow clock-to-output.

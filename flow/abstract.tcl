@@ -6,10 +6,13 @@ source flow/common.tcl
 
 set corner $::env(VIEW_CORNER)
 
-read_db $stage_dir/place.odb
+# The views come from the routed partition, with its own clock tree and the
+# extracted wires, so the top balances against the real latency.
+read_db $stage_dir/final.odb
+set ::clock_tree_built 1
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $stage_dir/route.spef
 
 write_timing_model -library_name sbu_part_$corner $stage_dir/sbu_part_$corner.lib
 

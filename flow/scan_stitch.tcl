@@ -151,7 +151,7 @@ dict for {chain order} $chains {
         $inverter setLocation $x $y
         $inverter setPlacementStatus PLACED
         [$inverter findITerm A] connect $net
-        set net [odb::dbNet_create $block "scan_invert_$chain"]
+        set net [odb::dbNet_create $block "scan_invert_${chain}_out"]
         [$inverter findITerm Y] connect $net
     }
 
