@@ -12,7 +12,7 @@ include flow/asap7.mk
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all part top route-part final-part counts images check-floorplan check-floorplan-part check-floorplan-top \
+.PHONY: all part top route-part final-part route-top final-top bumps check-bumps counts images check-floorplan check-floorplan-part check-floorplan-top \
     check-floorplan-case clean-part clean-top FORCE
 
 all: part top
@@ -27,8 +27,8 @@ PART_RTL    := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 TOP_PKGS    := $(sort $(wildcard rtl/top/*_pkg.sv))
 TOP_RTL     := $(PART_RTL) $(TOP_PKGS) $(filter-out $(TOP_PKGS),$(sort $(wildcard rtl/top/*.sv)))
 
-PART_SDC := constraints/sbu_part_func.sdc
-TOP_SDC  := constraints/sbu_func.sdc
+PART_SDC := constraints/sbu_part_flow.sdc
+TOP_SDC  := constraints/sbu_flow.sdc
 
 # The mode files source their shared parts, which count as inputs too.
 PART_SDC_FILES := $(PART_SDC) $(sort $(wildcard constraints/part/*.sdc))
@@ -95,7 +95,7 @@ $(PART)/place.odb: $(PART)/place.stamp
 PART_STAGE_INPUTS = $(LAYOUT_COMMON) flow/settings_sbu_part.tcl $(PART_SDC_FILES)
 
 $(PART)/scan.stamp: $(PART)/place.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/scan.tcl flow/scan_stitch.tcl flow/scan_trace.tcl \
+	@$(PYTHON) flow/stamp.py $@ $< flow/scan.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/scan_trace.tcl \
 	  $(PART_STAGE_INPUTS)
 
 $(PART)/scan.odb: $(PART)/scan.stamp
@@ -121,7 +121,7 @@ $(PART)/cts.odb: $(PART)/cts.stamp
 # ----------------------------------------------------------------------------
 
 $(PART)/groute.stamp: $(PART)/cts.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/groute.tcl $(wildcard tools/hooks/groute.tcl) \
+	@$(PYTHON) flow/stamp.py $@ $< flow/groute.tcl $(wildcard tools/hooks/groute.tcl tools/hooks/clock_trunk.tcl) \
 	  $(PART_STAGE_INPUTS)
 
 $(PART)/groute.odb: $(PART)/groute.stamp
@@ -225,7 +225,81 @@ $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_layout,sbu,flow/place.tcl,place.log,$(TOP_LAYOUT_ENV))
 
-top: $(TOP)/place.odb $(TOP)/sbu.png
+# ----------------------------------------------------------------------------
+# Top: scan chains through the partitions
+# ----------------------------------------------------------------------------
+
+TOP_STAGE_INPUTS = $(LAYOUT_COMMON) flow/settings_sbu.tcl $(TOP_SDC_FILES)
+TOP_SCAN_ENV = $(TOP_LAYOUT_ENV) SCAN_SEGMENTS=$(PART)/sbu_part_scan_chains.txt
+
+$(TOP)/scan.stamp: $(TOP)/place.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(PART)/sbu_part_scan_chains.txt flow/scan.tcl \
+	  flow/scan_stitch_top.tcl flow/scan_common.tcl flow/scan_trace.tcl $(TOP_STAGE_INPUTS)
+
+$(TOP)/scan.odb: $(TOP)/scan.stamp
+	$(call run_layout,sbu,flow/scan.tcl,scan.log,$(TOP_SCAN_ENV))
+
+# ----------------------------------------------------------------------------
+# Top: clock tree, routing and repair at both corners
+# ----------------------------------------------------------------------------
+
+TOP_REPAIR_ENV = $(TOP_LAYOUT_ENV) CORNERS="slow fast" \
+    SLOW_CELL_LIBS="$(SLOW_CELL_LIBS)" FAST_CELL_LIBS="$(FAST_CELL_LIBS)" \
+    SLOW_MACRO_LIBS="$(TOP_MACRO_LIBS) $(PART)/sbu_part_slow.lib" \
+    FAST_MACRO_LIBS="$(TOP_MACRO_LIBS) $(PART)/sbu_part_fast.lib"
+
+$(TOP)/cts.stamp: $(TOP)/scan.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/cts.tcl $(wildcard tools/hooks/cts.tcl) $(TOP_STAGE_INPUTS)
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call run_layout,sbu,flow/cts.tcl,cts.log,$(TOP_REPAIR_ENV))
+
+$(TOP)/groute.stamp: $(TOP)/cts.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/groute.tcl $(wildcard tools/hooks/groute.tcl tools/hooks/clock_trunk.tcl) $(TOP_STAGE_INPUTS)
+
+$(TOP)/groute.odb: $(TOP)/groute.stamp
+	$(call run_layout,sbu,flow/groute.tcl,groute.log,$(TOP_REPAIR_ENV))
+
+$(TOP)/route.stamp: $(TOP)/groute.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(TOP)/groute_summary.rpt flow/route.tcl \
+	  $(wildcard tools/hooks/route.tcl) $(TOP_STAGE_INPUTS)
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call run_layout,sbu,flow/route.tcl,route.log,$(TOP_REPAIR_ENV))
+
+# ----------------------------------------------------------------------------
+# Top: fill, final database, netlist and GDS
+# ----------------------------------------------------------------------------
+
+$(TOP)/final.stamp: $(TOP)/route.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/final.tcl flow/scan_trace.tcl $(PART)/sbu_part_scan_chains.txt \
+	  $(TOP_STAGE_INPUTS)
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(call run_layout,sbu,flow/final.tcl,final.log,$(TOP_SCAN_ENV))
+
+$(TOP)/final.def $(TOP)/sbu.v $(TOP)/sbu_scan_chains.txt: $(TOP)/final.odb
+
+# The partitions' cells come from their own stream, the memories stay empty.
+$(TOP)/sbu.gds: $(TOP)/final.def $(PART)/sbu_part.gds flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --def $< --top sbu --out $@ \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(PART)/sbu_part.lef \
+	  --gds $(CELL_GDS) $(PART)/sbu_part.gds --allow-empty 'fake.*' > $(TOP)/gds.log 2>&1 \
+	  || { tail -20 $(TOP)/gds.log; exit 1; }
+
+# Bump feed points for the IR check, from the top's M9 straps
+BUMPS := signoff/sbu_bumps.toml
+
+bumps: $(TOP)/floorplan.odb
+	$(PYTHON) flow/bumps.py --def $(TOP)/floorplan.def --settings flow/settings_sbu.tcl --out $(BUMPS)
+
+check-bumps: $(TOP)/floorplan.odb
+	$(PYTHON) flow/bumps.py --def $(TOP)/floorplan.def --settings flow/settings_sbu.tcl --out $(BUMPS) --check
+
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/sbu.gds $(TOP)/sbu.v $(TOP)/sbu_scan_chains.txt $(TOP)/sbu.png
+
+top: final-top
 
 # ----------------------------------------------------------------------------
 # Pictures, counts and checks
@@ -244,8 +318,8 @@ endef
 $(PART)/sbu_part.png: $(PART)/final.def flow/image.tcl
 	$(call draw_image,sbu_part,$(PART_MACRO_LEFS),$(PART)/final.def)
 
-$(TOP)/sbu.png: $(TOP)/place.odb flow/image.tcl
-	$(call draw_image,sbu,$(TOP_MACRO_LEFS) $(PART)/sbu_part.lef,$(TOP)/place.def)
+$(TOP)/sbu.png: $(TOP)/final.def flow/image.tcl
+	$(call draw_image,sbu,$(TOP_MACRO_LEFS) $(PART)/sbu_part.lef,$(TOP)/final.def)
 
 images: $(PART)/sbu_part.png $(TOP)/sbu.png
 

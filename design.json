@@ -99,7 +99,8 @@
    "+test=resets +case=small +seed=5 +fault=14,43,200",
    "+test=tap +case=small +seed=6 +fault=40,166,64 +bist=tap",
    "+test=bist +case=small +seed=7",
-   "+test=fault +case=small +seed=8 +fault=46,49,77,0"
+   "+test=fault +case=small +seed=8 +fault=46,49,77,0",
+   "+test=corners +case=corners +seed=9 +fault=0,187,76"
   ]
  },
  "spec": "doc/spec.rst",
@@ -115,7 +116,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/sbu_func.sdc"
+   "constraints/sbu_flow.sdc"
   ]
  },
  "goal": {

@@ -83,7 +83,8 @@
    "+test=resets +case=small +seed=5 +fault=14,43,200",
    "+test=tap +case=small +seed=6 +fault=40,166,64 +bist=tap",
    "+test=bist +case=small +seed=7",
-   "+test=fault +case=small +seed=8 +fault=46,49,77,0"
+   "+test=fault +case=small +seed=8 +fault=46,49,77,0",
+   "+test=corners +case=corners +seed=9 +fault=0,187,76"
   ]
  },
  "spec": "doc/spec.rst",
@@ -98,7 +99,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/sbu_part_func.sdc"
+   "constraints/sbu_part_flow.sdc"
   ]
  },
  "goal": {

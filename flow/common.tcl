@@ -17,12 +17,17 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 
 # One corner a session, so that views and generated clocks never mix corners.
-# Only the repair stages load the slow and the fast corner together.
+# Only the repair stages load the slow and the fast corner together, each
+# with its own views of the hardened partition.
 if {[info exists ::env(CORNERS)]} {
     define_corners {*}$::env(CORNERS)
     foreach corner $::env(CORNERS) {
         set corner_libs $::env([string toupper $corner]_CELL_LIBS)
-        foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
+        set macro_libs $::env(MACRO_LIBS)
+        if {[info exists ::env([string toupper $corner]_MACRO_LIBS)]} {
+            set macro_libs $::env([string toupper $corner]_MACRO_LIBS)
+        }
+        foreach lib [concat $corner_libs $macro_libs] {
             read_liberty -corner $corner $lib
         }
     }

@@ -21,9 +21,10 @@ set clock_net [[$block findBTerm $clock_pin] getNet]
 
 # The tree builder would give the memories a macro tree of their own, clocked
 # well before the registers. They are hung on the register tree afterwards.
+# Hardened partitions stay on the tree, which counts their own insertion.
 set memory_clock_pins {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {[regexp $cts_memory_pattern [[[$iterm getInst] getMaster] getName]]} {
         lappend memory_clock_pins $iterm
     }
 }
@@ -36,7 +37,8 @@ puts "cts.tcl: [llength $memory_clock_pins] memory clock pins taken off $clock_p
 # Clock tree
 # ----------------------------------------------------------------------------
 
-clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew
+clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 
 # ----------------------------------------------------------------------------
 # Memories on the register tree
@@ -91,8 +93,16 @@ if {![llength $candidates]} {
     error "cts.tcl: no ungated leaf of the register tree"
 }
 
+# Each memory gets the strongest tree buffer of its own beside the nearest
+# leaf buffer, fed from the same net, so its clock pins (25 fF each) sit at
+# the depth of the registers without loading the leaf.
+set memory_groups {}
+set memory_buffers 0
 foreach iterm $memory_clock_pins {
-    lassign [$iterm getAvgXY] found x y
+    dict lappend memory_groups [[$iterm getInst] getName] $iterm
+}
+dict for {memory pins} $memory_groups {
+    lassign [[lindex $pins 0] getAvgXY] found x y
     set best ""
     set best_distance 0
     foreach candidate $candidates {
@@ -103,9 +113,25 @@ foreach iterm $memory_clock_pins {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts "cts.tcl: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
-        [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its driver"
+    set leaf_buffer ""
+    foreach leaf_iterm [$best getITerms] {
+        if {[$leaf_iterm isOutputSignal]} {
+            set leaf_buffer [$leaf_iterm getInst]
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts_buffers end]] \
+        "clkbuf_memory_[incr memory_buffers]"]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    set memory_net [odb::dbNet_create $block "[$buffer getName]_net"]
+    $memory_net setSigType CLOCK
+    [$buffer findITerm Y] connect $memory_net
+    foreach iterm $pins {
+        $iterm connect $memory_net
+    }
+    puts "cts.tcl: $memory has its own clock buffer beside [$leaf_buffer getName],\
+        [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from the leaf's driver"
 }
 
 # ----------------------------------------------------------------------------

@@ -240,6 +240,16 @@ def partition_pins(part, figures):
     layer = part["pin_layers_ver"][0]
     lines.append(f"place_pin -pin_name {clock} -layer {layer} "
                  f"-location {{{snap_down(width / 2, 0.048) + 0.012:.3f} 0}} -pin_size {{0.024 0.192}}")
+
+    # Each chain's ports stand at the foot of its stripe of the core, where
+    # the stitching starts and ends the chain.
+    chains = int(part["scan_chains"])
+    left, _, right, _ = figures["core"]
+    step = (right - left) / chains
+    for chain in range(chains):
+        lines.append(f"set_io_pin_constraint -region bottom:{left + chain * step:.3f}-{left + (chain + 1) * step:.3f} "
+                     f"-pin_names {{scan_in[{chain}] scan_out[{chain}]}}")
+
     excluded = [side for side in ("left", "right", "top") if side not in part["pin_sides"]]
     exclude = " ".join(f"-exclude {side}:*" for side in excluded)
     lines.append(f"place_pins -hor_layers {{{' '.join(part['pin_layers_hor'])}}} "
@@ -300,12 +310,13 @@ def top_plan(instances, cells, top):
 
     # Query-gradient accumulators in one row at the east end
     east = sorted(n for n, m in macros.items() if m == "fakeram7_64x256")
+    bank_gap = float(top["bank_gap"])
     x = die_width - edge
     for name in reversed(east):
         size = cells[macros[name]]
         x = snap_down(x - size["width"], MACRO_X_GRID)
         placements.append((name, macros[name], x, snap_up(edge, MACRO_Y_GRID), facing(size, "left")))
-        x -= gap
+        x -= bank_gap
 
     placed = {n for n, *_ in placements}
     missing = [n for n in macros if n not in placed]
@@ -317,6 +328,12 @@ def top_plan(instances, cells, top):
 
     check_overlaps(placements, cells, float(top["macro_halo"]), (die_width, die_height))
 
+    # The channels between partitions take no cells from global placement,
+    # so that the logic of the strip stays below them and their tracks stay
+    # free. The blockages are soft because the channels' rows hold taps.
+    blocks = sorted((x, x + part["width"]) for _, m, x, _, _ in placements if m == "sbu_part")
+    channels = [[left[1], strip_top, right[0], die_height - edge] for left, right in zip(blocks, blocks[1:])]
+
     figures = {
         "level": "sbu",
         "die": [die_width, die_height],
@@ -324,19 +341,24 @@ def top_plan(instances, cells, top):
         "strip_height": strip_top,
         "partition_channel": channel,
         "macro_halo": float(top["macro_halo"]),
+        "placement_blockages": channels,
     }
     return figures, placements
 
 
-def top_pins(ports, top, figures):
+def top_pins(ports, top, figures, placements, cells):
     sides = top["pin_sides"]
     rules = list(zip(sides[0::2], sides[1::2]))
     groups = {"left": [], "right": [], "bottom": [], "top": []}
+    scan_widths = {}
     for name, _, width in ports:
         side = next((s for pattern, s in rules if re.fullmatch(pattern.replace("*", ".*"), name)), None)
         if side is None:
             sys.exit(f"floorplan.py: port {name} matches no pin side")
         if name == top["clock_pin"]:
+            continue
+        if name in ("scan_in", "scan_out"):
+            scan_widths[name] = width
             continue
         groups[side].append(f"{name}[*]" if width > 1 else name)
 
@@ -351,6 +373,17 @@ def top_pins(ports, top, figures):
     for side, names in groups.items():
         if names:
             lines.append(f"set_io_pin_constraint -region {regions[side]} -pin_names {{{' '.join(names)}}}")
+
+    # Chain c enters partition c / 8 and leaves through the top's registers
+    # below it, so both of its pins stand under that partition.
+    segments = int(top["scan_partition_chains"])
+    blocks = [(x, cells[m]["width"]) for _, m, x, _, _ in placements if m == "sbu_part"]
+    for index, (x, width) in enumerate(blocks):
+        names = [f"{port}[{chain}]" for port in sorted(scan_widths)
+                 for chain in range(index * segments, (index + 1) * segments)
+                 if chain < scan_widths[port]]
+        lines.append(f"set_io_pin_constraint -region bottom:{x:.3f}-{x + width:.3f} "
+                     f"-pin_names {{{' '.join(names)}}}")
     layer = top["pin_layers_ver"][0]
     lines.append(f"place_pin -pin_name {top['clock_pin']} -layer {layer} "
                  f"-location {{{edge + 0.012:.3f} 0}} -pin_size {{0.024 0.192}}")
@@ -385,6 +418,9 @@ def write_tcl(path, figures, placements, settings):
         out.append(f"$inst setOrient {orient}")
         out.append(f"$inst setLocation [ord::microns_to_dbu {x:.3f}] [ord::microns_to_dbu {y:.3f}]")
         out.append("$inst setPlacementStatus FIRM")
+    for box in figures.get("placement_blockages", []):
+        corners = " ".join(f"[ord::microns_to_dbu {value:.3f}]" for value in box)
+        out.append(f"[odb::dbBlockage_create $block {corners}] setSoft")
     open(path, "w").write("\n".join(out) + "\n")
 
 
@@ -414,7 +450,7 @@ def main():
         settings = part
     else:
         figures, placements = top_plan(instances, cells, top)
-        pin_lines = top_pins(ports, top, figures)
+        pin_lines = top_pins(ports, top, figures, placements, cells)
         settings = top
     figures["macros"] = [{"name": n, "master": m, "x": x, "y": y, "orient": o} for n, m, x, y, o in placements]
     write_tcl(args.tcl, figures, placements, settings)

@@ -18,6 +18,7 @@ set_dont_use $::env(DONT_USE)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+run_hook clock_trunk
 
 # The router ends early while overflow still falls, so it is given a fixed
 # count of rounds.

@@ -29,9 +29,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Memories
 # ----------------------------------------------------------------------------
 
-# The macros' supply pins are M4 bars, which the M5 straps cross.
+# The macros' supply pins are M4 bars. Each memory draws several mA, so its
+# own dense M5 straps take the current from the bars up to M6.
 define_pdn_grid -name memories -voltage_domains CORE -macro -default \
     -orient {R0 R180 MX MY} -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $memory_m5_strap_pitch -offset 0.300
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen

@@ -68,6 +68,9 @@ foreach inst [$block getInsts] {
 global_placement -skip_io -density $place_density
 source $stage_dir/floorplan_pins.tcl
 
+# Every port gets a buffer of its own next to the pin.
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------

@@ -28,13 +28,38 @@ set_dont_use $::env(DONT_USE)
 # ----------------------------------------------------------------------------
 
 set drc_file $stage_dir/route_drc.rpt
-detailed_route -output_drc $drc_file -bottom_routing_layer M1 -top_routing_layer M6 -verbose 1
+lassign [split $routing_layers -] bottom_layer top_layer
+detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so this is expected to find
 # nothing.
 check_antennas -report_file $stage_dir/route_antenna.rpt
 
 run_hook route
+
+# Nets at the markers that are left are ripped up and routed again.
+set block [ord::get_db_block]
+for {set round 0} {$round < $route_repair_rounds} {incr round} {
+    set channel [open $drc_file]
+    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $channel]]]
+    close $channel
+    set ripped 0
+    foreach name $names {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr ripped
+        }
+    }
+    if {!$ripped} {
+        break
+    }
+    puts "route.tcl: round [expr {$round + 1}] routes $ripped nets at markers again"
+    detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -verbose 1
+    run_hook route
+}
 
 write_db $stage_dir/route.odb
 write_def $stage_dir/route.def

@@ -15,7 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Chains
 # ----------------------------------------------------------------------------
 
-source flow/scan_stitch.tcl
+source $scan_stitch_script
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

@@ -5,55 +5,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc center {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc port_x {block name} {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-        error "scan_stitch.tcl: no port $name"
-    }
-    [$bterm getBBox] xMin
-}
-
-proc net_of {block iterm name} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $iterm connect $net
-    }
-    return $net
-}
-
-# Cells of one half stripe, in bands of rows from south to north (or back),
-# each band walked in the other direction from the last.
-proc serpentine {cells band northward} {
-    set keyed {}
-    foreach cell $cells {
-        lassign $cell inst x y
-        set row [expr {$y / $band}]
-        lappend keyed [list [expr {$northward ? $row : -$row}] $x $cell]
-    }
-    set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-    set ordered {}
-    set row_cells {}
-    set row_count 0
-    set current ""
-    foreach item $keyed {
-        lassign $item row x cell
-        if {$row ne $current && $row_cells ne {}} {
-            lappend ordered {*}[expr {$row_count % 2 ? [lreverse $row_cells] : $row_cells}]
-            set row_cells {}
-            incr row_count
-        }
-        set current $row
-        lappend row_cells $cell
-    }
-    lappend ordered {*}[expr {$row_count % 2 ? [lreverse $row_cells] : $row_cells}]
-    return $ordered
-}
+source flow/scan_common.tcl
 
 # ----------------------------------------------------------------------------
 # Scan cells by location
@@ -125,12 +77,7 @@ foreach item $chain_order {
 
 set tie_nets {}
 dict for {chain order} $chains {
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set net [$scan_in getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $scan_in connect $net
-    }
+    set net [scan_in_net $block $chain]
 
     set position 0
     foreach cell $order {
@@ -155,45 +102,10 @@ dict for {chain order} $chains {
         [$inverter findITerm Y] connect $net
     }
 
-    # scan_out is tied low in the RTL, through the port buffer if there is one.
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set out_net [$scan_out getNet]
-    set driver ""
-    foreach iterm [$out_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq ""} {
-        error "scan_stitch.tcl: scan_out\[$chain\] has no driver"
-    }
-    set driver_inst [$driver getInst]
-    if {[regexp {^TIE} [[$driver_inst getMaster] getName]]} {
-        lappend tie_nets $out_net
-        $scan_out disconnect
-        $scan_out connect $net
-    } else {
-        set input [lindex [lmap iterm [$driver_inst getITerms] {
-            if {[$iterm isInputSignal]} { set iterm } else { continue }
-        }] 0]
-        lappend tie_nets [$input getNet]
-        $input disconnect
-        $input connect $net
-    }
+    lappend tie_nets [connect_scan_out $block $chain $net]
 }
 
-# Tie cells left without a load
-foreach net [lsort -unique $tie_nets] {
-    set loads [llength [lmap iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { set iterm } else { continue }
-    }]]
-    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-        foreach iterm [$net getITerms] {
-            odb::dbInst_destroy [$iterm getInst]
-        }
-        odb::dbNet_destroy $net
-    }
-}
+remove_idle_ties $tie_nets
 
 global_connect
 puts "scan_stitch.tcl: $cell_count scan cells in [dict size $chains] chains"

@@ -10,10 +10,23 @@ if {$scan_enable eq "NULL"} {
     error "scan_swap.tcl: no scan_en net in $level"
 }
 
+# Registers kept out of the chains stay plain flops, so that scan_en never
+# reaches them.
+set kept 0
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
+        continue
+    }
+    set excluded 0
+    foreach pattern $scan_exclude {
+        if {[string match $pattern [$inst getName]]} {
+            set excluded 1
+        }
+    }
+    if {$excluded} {
+        incr kept
         continue
     }
     set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -42,4 +55,4 @@ foreach inst [$block getInsts] {
 }
 
 global_connect
-puts "scan_swap.tcl: $swapped flops swapped to scan flops"
+puts "scan_swap.tcl: $swapped flops swapped to scan flops, $kept kept out"

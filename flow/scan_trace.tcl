@@ -23,7 +23,15 @@ proc scan_targets {net inversions} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
-        if {[regexp $::scan_cell_pattern $master]} {
+        if {[[$inst getMaster] isBlock]} {
+            if {[string match {scan_in\[*} $pin]} {
+                lappend found [list block $iterm $inversions]
+            }
+        } elseif {[info exists ::scan_lockup] && $master eq $::scan_lockup} {
+            if {$pin eq "D"} {
+                lappend found [list lockup $inst $inversions]
+            }
+        } elseif {[regexp $::scan_cell_pattern $master]} {
             if {$pin eq "SI"} {
                 lappend found [list cell $inst $inversions]
             }
@@ -41,6 +49,41 @@ proc scan_targets {net inversions} {
 
 proc scan_fail {message} {
     error "scan_trace.tcl: $message"
+}
+
+# Segments of a hardened partition, from its own chain definitions
+proc read_segments {file} {
+    set channel [open $file]
+    set heads {}
+    set lists {}
+    set chain ""
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^chain (\d+) \S+ \S+ cells (\d+) inverting (\d)$} $line -> chain cells inverting]} {
+            dict set heads $chain [list $cells $inverting]
+            dict set lists $chain {}
+        } elseif {[regexp {^\s+\d+ (\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\d+)$} $line -> name master in out inversions]} {
+            dict lappend lists $chain [list $name $master $in $out $inversions]
+        } elseif {$line ni {"" "end"} && ![regexp {^(#|design |chains )} $line]} {
+            close $channel
+            scan_fail "$file: cannot read '$line'"
+        }
+    }
+    close $channel
+    set segments {}
+    dict for {chain head} $heads {
+        lassign $head cells inverting
+        set elements [dict get $lists $chain]
+        if {[llength $elements] != $cells} {
+            scan_fail "$file: chain $chain lists [llength $elements] of $cells cells"
+        }
+        dict set segments $chain [dict create cells $cells inverting $inverting elements $elements]
+    }
+    return $segments
+}
+
+set segments {}
+if {[info exists ::env(SCAN_SEGMENTS)]} {
+    set segments [read_segments $::env(SCAN_SEGMENTS)]
 }
 
 # ----------------------------------------------------------------------------
@@ -71,6 +114,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 scan_fail "chain $chain ends at $object"
             }
             break
+        }
+        if {$kind eq "lockup"} {
+            lappend elements [list [$object getName] [[$object getMaster] getName] D Q $inversions]
+            set net [[$object findITerm Q] getNet]
+            if {$net eq "NULL"} {
+                scan_fail "chain $chain stops at [$object getName]"
+            }
+            continue
+        }
+        if {$kind eq "block"} {
+            set partition [[$object getInst] getName]
+            regexp {scan_in\[(\d+)\]} [[$object getMTerm] getName] -> segment
+            if {![dict exists $segments $segment]} {
+                scan_fail "chain $chain enters $partition segment $segment, which has no definition"
+            }
+            set definition [dict get $segments $segment]
+            foreach element [dict get $definition elements] {
+                lassign $element name master in out offset
+                lappend elements [list "$partition/$name" $master $in $out [expr {$inversions + $offset}]]
+            }
+            incr cells [dict get $definition cells]
+            set inversions [expr {$inversions + [dict get $definition inverting]}]
+            set last_cell "$partition/[lindex [dict get $definition elements] end 0]"
+            set net [[[$object getInst] findITerm "scan_out\[$segment\]"] getNet]
+            if {$net eq "NULL"} {
+                scan_fail "chain $chain stops at $partition/scan_out\[$segment\]"
+            }
+            continue
         }
         set name [$object getName]
         if {[dict exists $traced $name]} {

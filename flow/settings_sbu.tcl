@@ -9,14 +9,18 @@
 set site_name              asap7sc7p5t
 set die_aspect             1.4
 set die_margin             2.16
-# The south strip is set by the 84 um row memories and their halos.
-set strip_height           92.0
+# The south strip holds the 84 um row memories, their halos and a 20 um
+# corridor above them, because the west inputs cross the memories there.
+set strip_height           112.0
 set partition_channel      10.80
 set channel_max            12.0
 set partition_count        4
 set macro_halo             2.16
-set strip_height_min       88.32
+set strip_height_min       108.0
 set macro_gap              8.64
+# Each accumulator bank brings 520 pins up its west edge, which needs wider
+# gaps than the row memories.
+set bank_gap               17.28
 set clock_pin              clk
 set pin_layers_hor         {M4}
 set pin_layers_ver         {M5}
@@ -60,6 +64,11 @@ set m8_strap_pitch         25.0
 set m9_strap_width         1.6
 set m9_strap_spacing       1.0
 set m9_strap_pitch         25.0
+# Bumps: 50 um array over the outline, fed over their pad footprint
+set bump_pitch             50.0
+set bump_pad               16.0
+set bump_feed_step         2.0
+set bump_layer             M9
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -70,3 +79,47 @@ set signal_layers          M2-M7
 set clock_layers           M4-M7
 set place_density          0.60
 set tap_distance           25
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chain c runs through segment c mod 8 of partition c / 8 and then through
+# the top's stripe c, counted from the west. The TAP stays out of every chain.
+set scan_chains            32
+set scan_partition_chains  8
+set scan_cell_pattern      {^SDFH}
+set scan_band              2.16
+set scan_balance_max       0.02
+set scan_inverter          INVx2_ASAP7_75t_R
+set scan_port_buffer       BUFx4_ASAP7_75t_R
+set scan_lockup            DLLx1_ASAP7_75t_L
+set sync_first_stages      {*.meta$*}
+set scan_exclude           {u_tap.*}
+set scan_stitch_script     flow/scan_stitch_top.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The trunk runs on M7 from the clock pin at the southwest corner, and the
+# tree builder counts each partition's own insertion from its timing view.
+set cts_memory_pattern     {^fake}
+set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_max_skew           40
+set cts_cluster_size       16
+set cts_cluster_diameter   20
+set clock_wire_layer       M5
+set clock_trunk_layers     M6-M7
+set hold_margin            10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_layer_adjustment 0.15
+set route_iterations       100
+set route_setup_target     -42
+set route_overflow_max     60
+set route_repair_rounds    3
+set filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -29,7 +29,8 @@ set rail_width             0.018
 set rail_pitch             0.54
 set m5_strap_width         0.12
 set m5_strap_spacing       0.072
-set m5_strap_pitch         5.4
+set m5_strap_pitch         2.7
+set memory_m5_strap_pitch  1.08
 set m6_strap_width         0.288
 set m6_strap_spacing       0.096
 set m6_strap_pitch         5.4
@@ -56,14 +57,21 @@ set scan_cell_pattern      {^SDFH}
 set scan_band              2.16
 set scan_balance_max       0.02
 set scan_inverter          INVx2_ASAP7_75t_R
+set scan_port_buffer       BUFx4_ASAP7_75t_R
 set sync_first_stages      {*.meta$*}
+set scan_exclude           {}
+set scan_stitch_script     flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
+set cts_memory_pattern     {^fake}
 set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_max_skew           40
+# Small clusters keep the routed leaves within the clock slew limit.
+set cts_cluster_size       16
+set cts_cluster_diameter   20
 set clock_wire_layer       M5
 set hold_margin            10
 
@@ -79,6 +87,7 @@ set route_setup_target     -42
 # free tracks, routed with no marker (runs/partition_first_route.rst),
 # so the detailed router's own check is the gate beyond this count.
 set route_overflow_max     60
+set route_repair_rounds    3
 # One filler pair per threshold, because rows take the implant of the cells
 # beside a gap
 set filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -83,3 +83,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------------
+
+# The partition has no clock mux, divider or reset synchronizer for test_mode
+# to bypass, and its clock gates take scan_en as their test enable. The port
+# stays so that every partition carries the same test interface.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test interface port with nothing to bypass inside the partition; the clock gates' test enable is scan_en"

@@ -53,6 +53,11 @@ module fakeram_256x128 (
     if (start < 0) begin
       return 1'b0;
     end
+    // A flattened netlist may prefix the escaped name with u_
+    if (start >= 2 && path.substr(start - 2, start - 1) == "u_"
+        && (start == 2 || path.substr(start - 3, start - 3) == ".")) begin
+      return path.substr(start, path.len() - 1) == tail;
+    end
     if (start > 0 && path.substr(start - 1, start - 1) != ".") begin
       return 1'b0;
     end

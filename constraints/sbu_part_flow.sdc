@@ -1,0 +1,25 @@
+# ============================================================================
+# sbu_part_flow.sdc : partition constraints for layout, every mode at once
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set sbu_mode func
+set part_dir [file join [file dirname [info script]] part]
+
+source [file join $part_dir clocks.sdc]
+
+# ----------------------------------------------------------------------------
+# Mode controls
+# ----------------------------------------------------------------------------
+
+# bist_en and scan_en are left free, so that synthesis and layout time and
+# repair the functional, BIST and shift paths in one session at the
+# functional clock. Sign-off holds each mode's controls by case analysis.
+
+# ----------------------------------------------------------------------------
+# Boundary and ports
+# ----------------------------------------------------------------------------
+
+source [file join $part_dir boundary.sdc]
+source [file join $part_dir ports.sdc]
