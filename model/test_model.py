@@ -667,7 +667,7 @@ class AttentionGradientTest(unittest.TestCase):
 # ----------------------------------------------------------------------------
 
 CASE_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
-CASE_NAMES = ["workload", "same_key", "sparse", "random_a", "random_b", "small", "scaled"]
+CASE_NAMES = ["workload", "same_key", "sparse", "random_a", "random_b", "small", "scaled", "corners"]
 
 
 def read_hex(path):

@@ -251,6 +251,295 @@ def case_scaled():
     return small_data("scaled", SCALE_SQRT128)
 
 
+# ----------------------------------------------------------------------------
+# Arithmetic corners
+# ----------------------------------------------------------------------------
+
+# Scale 2 lets the score product overflow from a finite dot product, and as a
+# power of two it keeps the exact sums of the corner rows exact.
+SCALE_TWO = 0x40000000
+LSE_CARRY = 0x33800000                           # 2^-24
+
+
+def bf16_power(exponent, negative=False):
+    return (0x8000 if negative else 0) | ((exponent + 127) << 7)
+
+
+BF_ONE      = bf16_power(0)
+BF_TINY     = bf16_power(-12)
+BF_HUGE     = bf16_power(120)
+BF_INF      = 0x7F80
+CARRY_TERM  = bf16_power(-13, negative=True)     # 2^-12 times this is -2^-25
+ONES_TERM   = bf16_power(-12, negative=True)     # 2^-12 times this is -2^-24
+
+
+def sibling_blocks(first):
+    """First element of the sibling block at dot-product tree levels 2 to 6."""
+    return [(first ^ (1 << level)) & ~((1 << level) - 1) for level in range(1, 6)]
+
+
+def chain(first, carry):
+    """Operand pairs whose dot product passes one adder of every tree level.
+
+    Element first gives the product 1.0 and element first + 1 a small negative
+    product. With carry, 1 - 2^-25 rounds up into the next binade at level 1,
+    and the first element of each sibling block adds -2^-25 again at every
+    level above. Without carry, the sum 1 - 2^-24 has an all-ones significand
+    that passes every level unrounded.
+    """
+    left = [0] * 64
+    right = [0] * 64
+    left[first] = BF_ONE
+    right[first] = BF_ONE
+    left[first + 1] = BF_TINY
+    right[first + 1] = CARRY_TERM if carry else ONES_TERM
+    if carry:
+        for element in sibling_blocks(first):
+            left[element] = BF_TINY
+            right[element] = CARRY_TERM
+    return left, right
+
+
+def exact_score(query, key, scale):
+    return fp.fp32_mul(scale, fp.dot64(query, key))
+
+
+# The FP32 x near target / log2(e) whose product x * log2(e) in FP32 is exactly
+# the target (side 0), or the nearest one below (-1) or above (+1) it, so
+# that pexp meets its range ends exactly.
+def exp_argument(target, side=0):
+    goal = fp.fp32_value(target)
+    centre = fp.fp32_bits(goal / math.log2(math.e))
+    candidates = []
+    for x in range(centre - 64, centre + 65):
+        value = fp.fp32_value(fp.fp32_mul(x, fp.LOG2E))
+        if side == 0 and value == goal:
+            return x
+        if side * (value - goal) > 0:
+            candidates.append((abs(value - goal), x))
+    if not candidates:
+        raise RuntimeError("no FP32 argument for pexp target %08x" % target)
+    return min(candidates)[1]
+
+
+class CornerBuilder:
+    """Rows of one tile, each with its own keys, so a special value stays in its row."""
+
+    def __init__(self, source, scale):
+        self.scale = scale
+        self.tile = source.tile([])
+        self.rows = []
+        self.coords = []
+        self.next_key = 0
+
+    def key(self, k=None, v=None):
+        """One local key in every stripe, the same contents in each."""
+        return self.striped_key({stripe: (k, v) for stripe in range(4)})
+
+    def striped_key(self, contents):
+        local = self.next_key
+        self.next_key += 1
+        if self.next_key > 24:
+            raise RuntimeError("corner case needs more than 24 keys a stripe")
+        keys = []
+        for stripe, (k, v) in sorted(contents.items()):
+            key = 32 * stripe + local
+            if k is not None:
+                self.tile.keys[key] = list(k)
+            if v is not None:
+                self.tile.values[key] = list(v)
+            keys.append(key)
+        return keys
+
+    def add(self, query, output, gradient, lse, keys):
+        self.rows.append(model.Row(list(query), list(output), list(gradient), lse))
+        self.coords.append(list(keys))
+
+    def lse_for_unit_p(self, query, key):
+        """lse equal to the score, so x = 0 and p = 1 exactly."""
+        return exact_score(query, self.tile.keys[key], self.scale)
+
+
+def case_corners():
+    source = Source(1007)
+    build = CornerBuilder(source, SCALE_TWO)
+
+    # ordinary rows first, on keys that no corner row uses
+    plain_keys = [32 * stripe + local for stripe in range(4) for local in range(24, 32)]
+    for _ in range(4):
+        keys = source.sample(plain_keys, 10)
+        query = source.bf16_vector()
+        scores = [fp.fp32_value(exact_score(query, build.tile.keys[k], build.scale)) for k in keys]
+        peak = max(scores)
+        lse = peak + math.log(math.fsum(math.exp(s - peak) for s in scores))
+        build.add(query, source.bf16_vector(), source.bf16_vector(), fp.fp32_bits(lse), keys)
+
+    # Rounding carry and all-ones significands through both dot-product trees,
+    # then through x = s - lse and u = dp - D. A carry chain gives the sum 1.0,
+    # which lse = 2^-24 or D = 2^-25 takes back below the binade. An all-ones
+    # sum meets lse = +0 or D = +0.
+    for first in (0, 2, 4, 6):
+        for carry in (True, False):
+            query, k = chain(first, carry)
+            gradient, v = chain(first ^ 2, not carry)
+            output = [0] * 64
+            if not carry:
+                output[(first ^ 2) + 1] = bf16_power(-13)
+            keys = build.key(k, v)
+            lse = LSE_CARRY if carry else 0
+            build.add(query, output, gradient, lse, keys)
+
+    # zero and denormal operands beside huge ones, in every lane
+    query = source.bf16_vector()
+    gradient = source.bf16_vector()
+    output = source.bf16_vector()
+    k = source.bf16_vector()
+    v = source.bf16_vector()
+    for e in range(8):
+        query[e] = BF_HUGE
+        gradient[e] = BF_HUGE
+        output[e] = 0
+        k[e] = 0 if e % 2 == 0 else source.choice([0x0001, 0x8040, 0x007F, 0x8000])
+        v[e] = 0 if e % 2 == 1 else source.choice([0x0001, 0x8040, 0x007F, 0x8000])
+        query[8 + e] = 0 if e % 2 == 0 else 0x8001
+        gradient[8 + e] = 0 if e % 2 == 1 else 0x0003
+        k[8 + e] = BF_HUGE
+        v[8 + e] = BF_HUGE
+    keys = build.key(k, v)
+    build.add(query, output, gradient, build.lse_for_unit_p(query, keys[0]), keys)
+
+    # BF16 specials: inf times zero, a NaN element and a product that flushes
+    query = source.bf16_vector()
+    k = source.bf16_vector()
+    query[0], k[0] = BF_INF, 0
+    query[3] = 0x7FC1
+    query[2], k[2] = bf16_power(-100), bf16_power(-100)
+    keys = build.key(k)
+    build.add(query, source.bf16_vector(), source.bf16_vector(), fp.fp32_bits(1.0), keys)
+
+    # an infinite q.k and do.v, and a sum that flushes to zero
+    query = source.bf16_vector()
+    k = source.bf16_vector()
+    gradient = source.bf16_vector()
+    v = source.bf16_vector()
+    query[0], k[0] = bf16_power(100), bf16_power(100)
+    gradient[0], v[0] = BF_ONE, BF_INF | 0x8000
+    query[4], k[4] = fp.bf16_bits(1.5 * 2.0 ** -63), bf16_power(-63)
+    query[5], k[5] = bf16_power(-63), bf16_power(-63, negative=True)
+    keys = build.key(k, v)
+    build.add(query, source.bf16_vector(), gradient, fp.fp32_bits(1.0), keys)
+
+    # ds * q rounding up into the next binade, and ds * q overflowing: ds is
+    # 2 * dp with p = 1 and D = 0, and dp is built exactly from two products
+    for dp_terms, q_value in (((0x3F7E, 0x387E), 0x3F81), ((bf16_power(100), 0), bf16_power(30))):
+        query = [0] * 64
+        gradient = [0] * 64
+        k = [0] * 64
+        v = [0] * 64
+        query[0], k[0] = BF_ONE, BF_ONE
+        for element in range(8, 16):
+            query[element] = q_value
+        for element, term in enumerate(dp_terms):
+            gradient[element], v[element] = BF_ONE, term
+        keys = build.key(k, v)
+        build.add(query, [0] * 64, gradient, build.lse_for_unit_p(query, keys[0]), keys)
+
+    # score product beyond the largest finite value
+    query = [0] * 64
+    k = source.bf16_vector()
+    query[5] = fp.bf16_bits(1.5 * 2.0 ** 64)
+    k[5] = bf16_power(63)
+    keys = build.key(k)
+    build.add(query, source.bf16_vector(), source.bf16_vector(), fp.fp32_bits(1.0), keys)
+
+    # pexp range ends with q = 0, so x = -lse exactly
+    zero = [0] * 64
+    targets = [
+        (0x43000000, 0),       # y = 128: inf
+        (0x43000000, -1),      # y just below 128: largest p, w overflows
+        (0x42FE0000, 0),       # y = 127
+        (0xC2FC0000, 0),       # y = -126: p = 2^-126
+        (0xC2FC0000, -1),      # just below -126: +0
+        (0xC2FC0000, 1),       # just above -126
+        (0x42C80000, 0),       # y = 100
+    ]
+    keys = build.key()
+    for target, side in targets:
+        x = exp_argument(target, side)
+        build.add(zero, source.bf16_vector(), source.bf16_vector(), x ^ fp.SIGN, keys)
+
+    # NaN lse, and p = inf against u = +0
+    build.add(source.bf16_vector(), source.bf16_vector(), source.bf16_vector(), fp.NAN, keys)
+    build.add(zero, [0] * 64, zero, fp.fp32_bits(-90.0), keys)
+
+    # random rows whose lse makes p huge or flushes it to zero
+    for value in (-90.0, 200.0):
+        keys = build.key()
+        build.add(source.bf16_vector(), source.bf16_vector(), source.bf16_vector(), fp.fp32_bits(value), keys)
+
+    # w finite near 2^127, so ds = w * scale overflows
+    gradient = [0] * 64
+    v = source.bf16_vector()
+    gradient[0] = BF_ONE
+    v[0] = fp.bf16_bits(3.0)
+    keys = build.key(None, v)
+    x = exp_argument(0x42FC0000, 0)   # y = 126
+    build.add(zero, [0] * 64, gradient, x ^ fp.SIGN, keys)
+
+    # Accumulations with ds = 1 exactly: p = 1 and u = 0.5, from q[0] = k[0] = 1,
+    # do[0] = 1, v[0] = 1 and o[0] = 0.5.
+    def unit_row(q_columns, keys):
+        query = [0] * 64
+        output = [0] * 64
+        gradient = [0] * 64
+        query[0] = BF_ONE
+        output[0] = fp.bf16_bits(0.5)
+        gradient[0] = BF_ONE
+        for element, value in q_columns.items():
+            query[element] = value
+        build.add(query, output, gradient, build.lse_for_unit_p(query, keys[0]), keys)
+
+    def unit_vectors(columns):
+        k = [0] * 64
+        v = [0] * 64
+        k[0] = BF_ONE
+        v[0] = BF_ONE
+        for element, value in columns.items():
+            k[element] = value
+        return k, v
+
+    def unit_key(columns):
+        return build.key(*unit_vectors(columns))
+
+    carry_columns = {e: bf16_power(-25, negative=True) for e in range(8, 16)}
+    ones_columns = {e: bf16_power(-24, negative=True) for e in range(16, 24)}
+    one_columns = {e: BF_ONE for e in range(8, 24)}
+
+    # key gradient: the same key in two rows
+    shared = unit_key({})
+    unit_row(one_columns, shared)
+    unit_row({**carry_columns, **ones_columns}, shared)
+
+    # query-gradient partial: two keys of one stripe in one row
+    first = unit_key(one_columns)
+    second = unit_key({**carry_columns, **ones_columns})
+    unit_row({}, first + second)
+
+    # four-partition sum: one key per stripe, each pair of partials meeting
+    # in one adder of the sum
+    for big_stripes in ((0, 2), (0, 1)):
+        contents = {}
+        for stripe in range(4):
+            if stripe in big_stripes:
+                contents[stripe] = unit_vectors(one_columns)
+            else:
+                contents[stripe] = unit_vectors({**carry_columns, **ones_columns})
+        unit_row({}, build.striped_key(contents))
+
+    build.tile.coords = build.coords
+    return Case("corners", build.rows, [build.tile], SCALE_TWO)
+
+
 CASES = {
     "workload": case_workload,
     "same_key": case_same_key,
@@ -259,6 +548,7 @@ CASES = {
     "random_b": case_random_b,
     "small":    case_small,
     "scaled":   case_scaled,
+    "corners":  case_corners,
 }
 
 

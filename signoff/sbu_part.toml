@@ -95,3 +95,19 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "test interface port with nothing to bypass inside the partition; the clock gates' test enable is scan_en"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# Lines that no input can reach, each with the reason
+
+[[coverage.exclude]]
+module = "pexp"
+text   = ["exp_biased >= 10'sd255"]
+reason = "y below 128 gives n of at most 127: the only FP32 y that rounds to 128 x 2^16 is 128 - 2^-17, and no FP32 x gives x * log2(e) equal to it (every x in [86, 89) was checked); y of 128 and above is sent to infinity by to_inf before this select"
+
+[[coverage.exclude]]
+module = "pexp"
+text   = ["exp_biased <= 10'sd0"]
+reason = "y of -126 or above gives n of at least -126, so the biased exponent is at least 1 (every x in [-88, -87) was checked); y below -126 is flushed by to_zero before this select"

@@ -76,6 +76,13 @@ module sbu_tb;
   localparam longint BIST_TIMEOUT     = 400000;
   localparam int     IDLE_AFTER_PASS  = 400;
 
+  // BIST run length
+  // The top engine's 21,760 operations set the run, and a few cycles of
+  // pipeline per element come on top. A run twice as long means that an
+  // engine started again.
+  localparam longint BIST_CYCLES = 21760;
+  localparam longint BIST_SLACK  = 640;
+
   // Pacing streams
   localparam int ROW    = 0;
   localparam int TILE   = 1;
@@ -939,8 +946,9 @@ module sbu_tb;
 
   // tck only runs while the bench shifts, at 20 ns. tms and tdi change in the
   // low phase and tdo is sampled at the rising edge.
-  int tap_state     = TAP_RESET;
-  bit tap_tdo_known = 1'b0;
+  int     tap_state           = TAP_RESET;
+  bit     tap_tdo_known       = 1'b0;
+  longint tap_update_ir_cycle = -1;
 
   function automatic int tap_next(input int state, input logic mode);
     case (state)
@@ -976,6 +984,9 @@ module sbu_tb;
     #(TCK_HALF);
     tck = 1'b0;
     tap_tdo_known = trst_n;
+    if (tap_state == TAP_UPDATE_IR) begin
+      tap_update_ir_cycle = cycle;
+    end
   endtask
 
   task automatic tap_move(input logic mode);
@@ -1009,6 +1020,36 @@ module sbu_tb;
     tap_move(1'b0);
     for (int position = 0; position < length; position++) begin
       tap_step(position == length - 1, data_in[position], data_out[position]);
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // A scan that leaves Shift at bit split through Exit1, Pause and Exit2 and
+  // then shifts the rest. Split 0 goes from Capture to Exit1, so with length 0
+  // nothing is shifted at all.
+  task automatic tap_scan_paused(input bit instruction, input int length, input int split,
+                                 input logic [63:0] data_in, output logic [63:0] data_out);
+    data_out = '0;
+    if (tap_state == TAP_RESET) begin
+      tap_move(1'b0);
+    end
+    tap_move(1'b1);
+    if (instruction) begin
+      tap_move(1'b1);
+    end
+    tap_move(1'b0);
+    tap_move(split == 0);
+    for (int position = 0; position < split; position++) begin
+      tap_step(position == split - 1, data_in[position], data_out[position]);
+    end
+    if (length > split) begin
+      repeat (3) tap_move(1'b0);
+      tap_move(1'b1);
+      tap_move(1'b0);
+      for (int position = split; position < length; position++) begin
+        tap_step(position == length - 1, data_in[position], data_out[position]);
+      end
     end
     tap_move(1'b1);
     tap_move(1'b0);
@@ -1295,19 +1336,78 @@ module sbu_tb;
   // BIST
   // ==========================================================================
 
+  // tile_ready is high while the unit waits for a tile, falls when a run
+  // starts and rises again when it ends, so it shows the run to the cycle.
+  longint bist_ready_fall = -1;
+  longint bist_ready_low  = -1;
+
+  task automatic watch_bist_length();
+    bist_ready_fall = -1;
+    bist_ready_low  = -1;
+    do @(negedge clk); while (tile_ready);
+    bist_ready_fall = cycle;
+    do @(negedge clk); while (!tile_ready);
+    bist_ready_low = cycle - bist_ready_fall;
+  endtask
+
+  task automatic check_bist_length();
+    repeat (64) begin
+      if (bist_ready_low >= 0) begin
+        break;
+      end
+      @(negedge clk);
+    end
+    if (bist_ready_low < 0) begin
+      fail("tile_ready did not rise after BIST");
+    end else if (bist_ready_low < BIST_CYCLES || bist_ready_low > BIST_CYCLES + BIST_SLACK) begin
+      fail($sformatf("BIST held tile_ready low for %0d cycles, expected %0d to %0d", bist_ready_low,
+                     BIST_CYCLES, BIST_CYCLES + BIST_SLACK));
+    end else begin
+      $display("BIST held tile_ready low for %0d cycles", bist_ready_low);
+    end
+  endtask
+
+  // The TAP request is high for one tck period, 24 clk cycles, and only its
+  // rising edge counts. After the two-flop synchronizer the run must start
+  // well inside the pulse.
+  localparam longint TAP_START_CYCLES = 12;
+
+  task automatic check_tap_start(input longint request_cycle);
+    longint latency;
+    latency = bist_ready_fall - request_cycle;
+    if (request_cycle < 0 || bist_ready_fall < 0) begin
+      fail("no time for the TAP BIST request or for the start of the run");
+    end else if (latency > TAP_START_CYCLES) begin
+      fail($sformatf("BIST started %0d clk cycles after the TAP request rose, expected at most %0d", latency,
+                     TAP_START_CYCLES));
+    end else begin
+      $display("BIST started %0d clk cycles after the TAP request rose", latency);
+    end
+  endtask
+
   // Streams must be quiet in every poll that still finds the BIST running
   task automatic bist_run(input bit by_tap, output logic [31:0] status, output longint duration);
     longint      started;
     bit          first_poll;
     bit          quiet;
+    bit          timed;
+    longint      request_cycle;
     logic [31:0] value;
     logic [31:0] unit_status;
     logic [63:0] shifted;
+    @(negedge clk);
+    timed = tile_ready;
+    if (timed) begin
+      fork
+        watch_bist_length();
+      join_none
+    end
     if (by_tap) begin
       if (tap_state == TAP_RESET) begin
         tap_wake();
       end
       tap_load(IR_BIST_START);
+      request_cycle = tap_update_ir_cycle;
       tap_load(IR_BIST_STATUS);
     end else begin
       expect_write(REG_BIST_CTRL, 32'h1, 4'hF, RESP_OKAY);
@@ -1351,6 +1451,14 @@ module sbu_tb;
     end
     duration = cycle - started;
     status   = value;
+    if (timed) begin
+      check_bist_length();
+      if (by_tap) begin
+        check_tap_start(request_cycle);
+      end
+    end else begin
+      $display("BIST started with tile_ready low, so its length is not checked");
+    end
     if (by_tap) begin
       expect_read(REG_BIST_STATUS, value, RESP_OKAY);
     end
@@ -1452,6 +1560,9 @@ module sbu_tb;
 
   task automatic run_plain();
     power_up(16, 8);
+    if (case_scale != SCALE_RESET) begin
+      expect_write(REG_SCALE, case_scale, 4'hF, RESP_OKAY);
+    end
     start_pass();
     finish_pass();
     check_counters();
@@ -1638,6 +1749,23 @@ module sbu_tb;
     tap_wake();
     tap_expect_idcode();
     expect_read(REG_ID, ID_VALUE, RESP_OKAY);
+
+    // scans through Pause-DR and Pause-IR give the same bits as straight ones
+    tap_scan_paused(1'b0, 32, 11, 64'h0, data);
+    if (data[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE read through Pause-DR %08h, expected %08h", data[31:0], IDCODE_VALUE));
+    end
+    tap_scan_paused(1'b1, 4, 2, {60'h0, IR_BYPASS}, data);
+    if (data[3:0] !== IR_CAPTURE) begin
+      fail($sformatf("Capture-IR through Pause-IR gave %b, expected %b", data[3:0], IR_CAPTURE));
+    end
+    tap_expect_bypass("BYPASS loaded through Pause-IR");
+
+    // Capture straight to Exit1 shifts nothing, so Update-IR loads the
+    // captured 0001, which is IDCODE, and Update-DR changes nothing
+    tap_scan_paused(1'b1, 0, 0, 64'h0, data);
+    tap_scan_paused(1'b0, 0, 0, 64'h0, data);
+    tap_expect_idcode();
 
     // the other instructions, beside traffic
     start_pass();
@@ -1919,6 +2047,7 @@ module sbu_tb;
       "bubbles":  run_plain();
       "sparse":   run_plain();
       "stalls":   run_plain();
+      "corners":  run_plain();
       "fault":    run_bist_only();
       "axi":      run_axi();
       "resets":   run_resets();
