@@ -118,13 +118,20 @@ module axi_regs (
   end
 
   // BIST start pulse
+  // The pulse is gated with the reset like the handshakes. axi_clk stops
+  // with the core reset, so without the gate the register would still hold
+  // its power-up value when the core leaves reset.
+  logic bist_pulse;
+
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
-      bist_start <= 1'b0;
+      bist_pulse <= 1'b0;
     end else begin
-      bist_start <= write_take && write_mapped && (write_word == ADDR_BIST_CTRL) && axi_wstrb[0] && axi_wdata[0];
+      bist_pulse <= write_take && write_mapped && (write_word == ADDR_BIST_CTRL) && axi_wstrb[0] && axi_wdata[0];
     end
   end
+
+  assign bist_start = bist_pulse && axi_rst_n;
 
   // ==========================================================================
   // Read channel
