@@ -29,3 +29,12 @@ source [file join $top_dir tap.sdc]
 source [file join $top_dir scan.sdc]
 source [file join $top_dir resets.sdc]
 source [file join $top_dir crossings.sdc]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# scan_en switches only under the 10 ns scan clock, and the shift and capture
+# modes time it so at sign-off. Its setup against the functional clock is
+# left out of layout, while its hold and slew are still repaired.
+set_false_path -setup -from [get_ports scan_en]

@@ -16,6 +16,9 @@ read_spef $stage_dir/route.spef
 
 write_timing_model -library_name sbu_part_$corner $stage_dir/sbu_part_$corner.lib
 
+# The abstract keeps the shapes at the edge, so the top's wires can reach the
+# pins on the south edge. The top itself keeps out of the partitions'
+# interior below M6 by obstructions of its own.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $stage_dir/sbu_part.lef
+    write_abstract_lef $stage_dir/sbu_part.lef
 }

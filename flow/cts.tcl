@@ -134,6 +134,8 @@ dict for {memory pins} $memory_groups {
         [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from the leaf's driver"
 }
 
+global_connect
+
 # ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------

@@ -252,8 +252,10 @@ def partition_pins(part, figures):
 
     excluded = [side for side in ("left", "right", "top") if side not in part["pin_sides"]]
     exclude = " ".join(f"-exclude {side}:*" for side in excluded)
+    # Pins three tracks apart leave the top's wires room to reach them.
     lines.append(f"place_pins -hor_layers {{{' '.join(part['pin_layers_hor'])}}} "
-                 f"-ver_layers {{{' '.join(part['pin_layers_ver'])}}} {exclude}")
+                 f"-ver_layers {{{' '.join(part['pin_layers_ver'])}}} {exclude} "
+                 f"-min_distance {part['pin_min_tracks']} -min_distance_in_tracks")
     return lines
 
 
@@ -334,6 +336,13 @@ def top_plan(instances, cells, top):
     blocks = sorted((x, x + part["width"]) for _, m, x, _, _ in placements if m == "sbu_part")
     channels = [[left[1], strip_top, right[0], die_height - edge] for left, right in zip(blocks, blocks[1:])]
 
+    # Below M6 the top routes only in the band along each partition's south
+    # edge, where its pins are.
+    keep = float(top["partition_pin_band"])
+    obstructions = [[layer, [x, part_y + keep, x + part["width"], part_y + part["height"]]]
+                    for _, m, x, _, _ in placements if m == "sbu_part"
+                    for layer in top["partition_obstruction_layers"]]
+
     figures = {
         "level": "sbu",
         "die": [die_width, die_height],
@@ -342,6 +351,7 @@ def top_plan(instances, cells, top):
         "partition_channel": channel,
         "macro_halo": float(top["macro_halo"]),
         "placement_blockages": channels,
+        "routing_obstructions": obstructions,
     }
     return figures, placements
 
@@ -421,6 +431,11 @@ def write_tcl(path, figures, placements, settings):
     for box in figures.get("placement_blockages", []):
         corners = " ".join(f"[ord::microns_to_dbu {value:.3f}]" for value in box)
         out.append(f"[odb::dbBlockage_create $block {corners}] setSoft")
+    if figures.get("routing_obstructions"):
+        out.append("set tech [[ord::get_db] getTech]")
+    for layer, box in figures.get("routing_obstructions", []):
+        corners = " ".join(f"[ord::microns_to_dbu {value:.3f}]" for value in box)
+        out.append(f"odb::dbObstruction_create $block [$tech findLayer {layer}] {corners}")
     open(path, "w").write("\n".join(out) + "\n")
 
 

@@ -52,7 +52,9 @@ for {set round 0} {$round < $route_repair_rounds} {incr round} {
             incr ripped
         }
     }
-    if {!$ripped} {
+    # A round that would rip up more than a few hundred nets no longer
+    # converges, and the stage stops with the markers it has.
+    if {!$ripped || $ripped > $route_repair_nets_max} {
         break
     }
     puts "route.tcl: round [expr {$round + 1}] routes $ripped nets at markers again"

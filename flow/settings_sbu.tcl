@@ -15,6 +15,8 @@ set strip_height           112.0
 set partition_channel      10.80
 set channel_max            12.0
 set partition_count        4
+set partition_pin_band     2.16
+set partition_obstruction_layers {M1 M2 M3 M4 M5}
 set macro_halo             2.16
 set strip_height_min       108.0
 set macro_gap              8.64
@@ -120,6 +122,10 @@ set hold_margin            10
 set route_layer_adjustment 0.15
 set route_iterations       100
 set route_setup_target     -42
-set route_overflow_max     60
+# The top's overflow lies in the band under the partitions' pin rows, almost
+# all one track over the derated capacity, and the detailed router's check
+# is the gate beyond this count.
+set route_overflow_max     200
 set route_repair_rounds    3
+set route_repair_nets_max  200
 set filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

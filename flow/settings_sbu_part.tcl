@@ -20,6 +20,7 @@ set pin_sides              {bottom}
 set clock_pin              clk
 set pin_layers_hor         {M4}
 set pin_layers_ver         {M5}
+set pin_min_tracks         3
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -33,7 +34,7 @@ set m5_strap_pitch         2.7
 set memory_m5_strap_pitch  1.08
 set m6_strap_width         0.288
 set m6_strap_spacing       0.096
-set m6_strap_pitch         5.4
+set m6_strap_pitch         2.7
 set supply_pin_layer       M6
 
 # ----------------------------------------------------------------------------
@@ -88,6 +89,7 @@ set route_setup_target     -42
 # so the detailed router's own check is the gate beyond this count.
 set route_overflow_max     60
 set route_repair_rounds    3
+set route_repair_nets_max  200
 # One filler pair per threshold, because rows take the implant of the cells
 # beside a gap
 set filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -2,7 +2,7 @@
 # sbu.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/sbu.limits.toml"
+include = ["signoff/sbu.limits.toml", "signoff/sbu_bumps.toml"]
 design  = "design.json"
 
 # axi_clk is clk divided by 2 at a fixed phase after every reset
@@ -115,3 +115,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# Lines that no input can reach, each with the reason
+
+[[coverage.exclude]]
+module = "pexp"
+text   = ["exp_biased >= 10'sd255"]
+reason = "y below 128 gives n of at most 127: the only FP32 y that rounds to 128 x 2^16 is 128 - 2^-17, and no FP32 x gives x * log2(e) equal to it (every x in [86, 89) was checked); y of 128 and above is sent to infinity by to_inf before this select"
+
+[[coverage.exclude]]
+module = "pexp"
+text   = ["exp_biased <= 10'sd0"]
+reason = "y of -126 or above gives n of at least -126, so the biased exponent is at least 1 (every x in [-88, -87) was checked); y below -126 is flushed by to_zero before this select"
+
+[[coverage.exclude]]
+module = "slot_sched"
+text   = ["default: begin"]
+reason = "state is reset to ST_LOAD and only ever assigned one of the six enumerated codes, so codes 6 and 7 never occur"
