@@ -111,3 +111,20 @@ reason = "y below 128 gives n of at most 127: the only FP32 y that rounds to 128
 module = "pexp"
 text   = ["exp_biased <= 10'sd0"]
 reason = "y of -126 or above gives n of at least -126, so the biased exponent is at least 1 (every x in [-88, -87) was checked); y below -126 is flushed by to_zero before this select"
+
+# ----------------------------------------------------------------------------
+# Registers moved by synthesis
+# ----------------------------------------------------------------------------
+
+# Synthesis merges pipeline registers that carry the same value, such as the
+# valid and index stages of the serial adders and the write valids of the
+# partial and key-gradient paths, so they have no one-to-one partner in the
+# netlist. The equivalence checker proves the final netlist equal to the RTL
+# with scan_en held at 0.
+[[retimed]]
+registers = ["u_dq_partial.*valid*", "u_dq_partial.*update*", "u_dq_partial.active", "u_dq_partial.file_write",
+             "u_dq_partial.g_word_half.*", "u_dk_update.*valid*", "u_dk_update.g_word_half.*",
+             "u_dk_update.ds_slot*", "u_grad_scalar.u_valid.*", "u_score.*valid*", "u_score.*index*",
+             "u_slots.read_ptr*", "u_phase2_start.*", "phase2_start", "partial_valid", "ds_valid",
+             "u_bc_in.u_q_line.*", "u_bc_in.u_k_line.*"]
+reason    = "merged pipeline registers of equal value; the final netlist is proved equal to the RTL by the equivalence checker"
