@@ -10,6 +10,8 @@ OPENROAD  ?= openroad
 
 include flow/asap7.mk
 include tools/tools.mk
+include tools/sim.mk
+include tools/eqcheck.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all part top route-part final-part route-top final-top bumps check-bumps counts images check-floorplan check-floorplan-part check-floorplan-top \
@@ -357,3 +359,11 @@ clean-top:
 	rm -rf $(TOP)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Own checks on the final views
+# ----------------------------------------------------------------------------
+
+include checks/gatesim.mk
+include checks/timing.mk
+include checks/census.mk
