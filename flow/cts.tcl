@@ -121,7 +121,9 @@ dict for {memory pins} $memory_groups {
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts_buffers end]] \
         "clkbuf_memory_[incr memory_buffers]"]
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    # Placed by the leaf buffer, among the rows and their full grid, rather
+    # than in the memory's halo where its current would meet few straps.
+    $buffer setLocation [[$leaf_buffer getBBox] xMin] [[$leaf_buffer getBBox] yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
     set memory_net [odb::dbNet_create $block "[$buffer getName]_net"]

@@ -343,6 +343,14 @@ def top_plan(instances, cells, top):
                     for _, m, x, _, _ in placements if m == "sbu_part"
                     for layer in top["partition_obstruction_layers"]]
 
+    # The partitions' pin stubs on M6 sit in the first 0.4 um above their
+    # edge, below their first M6 strap. The top keeps its M6 wires clear of
+    # them, because it reaches the M5 pins from below.
+    edge_band = float(top["partition_edge_band"])
+    obstructions += [[layer, [x, part_y - 0.096, x + part["width"], part_y + edge_band]]
+                     for _, m, x, _, _ in placements if m == "sbu_part"
+                     for layer in top["partition_edge_layers"]]
+
     figures = {
         "level": "sbu",
         "die": [die_width, die_height],

@@ -44,19 +44,28 @@ for {set round 0} {$round < $route_repair_rounds} {incr round} {
     set channel [open $drc_file]
     set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $channel]]]
     close $channel
-    set ripped 0
+    set nets {}
     foreach name $names {
         set net [$block findNet [string range $name 4 end]]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr ripped
+            lappend nets $net
         }
     }
+    set ripped [llength $nets]
+
     # A round that would rip up more than a few hundred nets no longer
     # converges, and the stage stops with the markers it has.
     if {!$ripped || $ripped > $route_repair_nets_max} {
         break
     }
+
+    # The ripped nets get new guides from an incremental global route, or
+    # the detailed router leaves some of them open.
+    global_route -start_incremental
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
     puts "route.tcl: round [expr {$round + 1}] routes $ripped nets at markers again"
     detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -verbose 1
@@ -70,10 +79,21 @@ write_def $stage_dir/route.def
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stage_dir/route.spef
-foreach corner [sta::scenes] {
-    read_spef -corner [$corner name] $stage_dir/route.spef
+# Extraction refuses a layout with shorts or opens. The stage then keeps the
+# routed database for the record, times it on global-route estimates and
+# writes no SPEF, so every later step that needs parasitics fails.
+file delete -force $stage_dir/route.spef
+set extracted [expr {![catch {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} extract_error]}]
+if {$extracted} {
+    write_spef $stage_dir/route.spef
+    foreach corner [sta::scenes] {
+        read_spef -corner [$corner name] $stage_dir/route.spef
+    }
+} else {
+    puts "route.tcl: no extraction ($extract_error), timed on global-route estimates"
+    estimate_parasitics -global_routing
 }
 report_stage_timing route
 report_stage_clock route
@@ -86,4 +106,5 @@ if {[file exists $drc_file]} {
 }
 set summary [open $stage_dir/route_summary.rpt a]
 puts $summary "drc $markers"
+puts $summary "extracted $extracted"
 close $summary

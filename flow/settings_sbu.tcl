@@ -17,6 +17,8 @@ set channel_max            12.0
 set partition_count        4
 set partition_pin_band     2.16
 set partition_obstruction_layers {M1 M2 M3 M4 M5}
+set partition_edge_layers  {M6}
+set partition_edge_band    0.4
 set macro_halo             2.16
 set strip_height_min       108.0
 set macro_gap              8.64
@@ -119,13 +121,17 @@ set hold_margin            10
 # Routing
 # ----------------------------------------------------------------------------
 
-set route_layer_adjustment 0.15
+# The partitions' pin band needs every horizontal track the strip has, and
+# its overflow at 0.15 was one track over the derated capacity.
+set route_layer_adjustment 0.10
 set route_iterations       100
 set route_setup_target     -42
 # The top's overflow lies in the band under the partitions' pin rows, almost
 # all one track over the derated capacity, and the detailed router's check
 # is the gate beyond this count.
-set route_overflow_max     200
-set route_repair_rounds    3
+set route_overflow_max     300
+# Rip-up rounds on the top opened nets that the router did not close again,
+# so the top keeps the repair of the router's own last pass.
+set route_repair_rounds    0
 set route_repair_nets_max  200
 set filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
