@@ -10,7 +10,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/sbu/synth.v"
-def   = "build/sbu/place.def"
+def   = "build/sbu/final.def"
+gds   = "build/sbu/sbu.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -104,6 +105,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "sbu_part"
 lef  = "build/sbu_part/sbu_part.lef"
+gds  = "build/sbu_part/sbu_part.gds"
 lib  = { slow = "build/sbu_part/sbu_part_slow.lib", typical = "build/sbu_part/sbu_part_typ.lib", fast = "build/sbu_part/sbu_part_fast.lib" }
 
 # ----------------------------------------------------------------------------
@@ -136,3 +138,29 @@ reason = "y of -126 or above gives n of at least -126, so the biased exponent is
 module = "slot_sched"
 text   = ["default: begin"]
 reason = "state is reset to ST_LOAD and only ever assigned one of the six enumerated codes, so codes 6 and 7 never occur"
+
+# ----------------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------------
+
+# Scan lockup latches at every partition crossing and between the clk and
+# divided branches, open while their clock is low
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1) inserted by the stitching at clock-branch and partition crossings"
+
+# Coordinate beat bits 7 and 11 to 63 are reserved and ignored by the
+# specification.
+[[allow]]
+what   = "unread_input"
+names  = ["coord_data[7]", "coord_data[11]", "coord_data[12]", "coord_data[13]", "coord_data[14]", "coord_data[15]",
+          "coord_data[16]", "coord_data[17]", "coord_data[18]", "coord_data[19]", "coord_data[20]", "coord_data[21]",
+          "coord_data[22]", "coord_data[23]", "coord_data[24]", "coord_data[25]", "coord_data[26]", "coord_data[27]",
+          "coord_data[28]", "coord_data[29]", "coord_data[30]", "coord_data[31]", "coord_data[32]", "coord_data[33]",
+          "coord_data[34]", "coord_data[35]", "coord_data[36]", "coord_data[37]", "coord_data[38]", "coord_data[39]",
+          "coord_data[40]", "coord_data[41]", "coord_data[42]", "coord_data[43]", "coord_data[44]", "coord_data[45]",
+          "coord_data[46]", "coord_data[47]", "coord_data[48]", "coord_data[49]", "coord_data[50]", "coord_data[51]",
+          "coord_data[52]", "coord_data[53]", "coord_data[54]", "coord_data[55]", "coord_data[56]", "coord_data[57]",
+          "coord_data[58]", "coord_data[59]", "coord_data[60]", "coord_data[61]", "coord_data[62]", "coord_data[63]"]
+reason = "reserved bits of the coordinate beat, ignored by the interface"
