@@ -89,3 +89,50 @@ the partition reads it. It is listed under ``[[allow]]`` with that reason.
 
 The partition's views for the top were written from this layout, but the top
 itself had no whole sign-off run at this point.
+
+4. The run after the fixes
+==========================
+
+The partition was rebuilt with the fixes above (run 12 of the table: +13.6 ps
+setup at SS, +10.2 ps hold at FF, 38.8 ps skew, 24 edges of global overflow,
+no router marker) and put through a second whole ``signoff run -j 4``. The
+layout was built before commit ``c01b0eb``, whose route stage changes only
+the rip-up rounds and the handling of a refused extraction, neither of which
+the partition reaches. It took 57 minutes and ended in SIGNOFF FAIL
+with 24 checks passed. The checks that changed are given in this table.
+
+===========  ===========================  ==========================================
+Check        First run                    Second run
+===========  ===========================  ==========================================
+structure    FAIL (test_mode unread)      PASS, 7 of 7
+electrical   FAIL (scan-enable slew)      PASS, 25 of 25
+slack        FAIL (-233 ps, bist)         PASS, 72 of 72; +20.9 ps setup, +1.8 ps hold
+clocks       FAIL (88 ps slew at TT)      PASS, 20 of 20; 29.9 ps skew, 295 ps latency
+gatesim      FAIL (faults not planted)    PASS
+mutants      OPEN (25 of 30)              PASS, 29 of 30
+coverage     PASS                         PASS, with the three exclusions
+ir           FAIL (1.69%)                 FAIL (0.328% VDD, 0.319% VSS; limit 0.3%)
+rtl          FAIL (7,290 registers)       FAIL (6 registers of the weight multiplier)
+drc          PASS                         FAIL (3 V0 cuts, rule V0.M1.AUX.3)
+record       ERROR                        ERROR (no row in runs/signoff.csv)
+===========  ===========================  ==========================================
+
+Some lines of the report are quoted below.
+
+.. code-block:: text
+
+   FAIL  ir     drop/VDD: 0.32843 % (at most 0.3), 2.3 mV at u_dq_partial.u_file0.u_ram (35.716, 26.88)
+   FAIL  rtl    registers: 6 of 15092 registers' next states differ from the RTL:
+                u_grad_scalar.u_weight.u_core.r1_exp[7], ... r1_inf, u_grad_scalar.u_weight.u_core.r1_nan and 1 more
+   FAIL  drc    rule/V0.M1.AUX.3: 3 of 'V0 must exactly be the same width as M1 ...' at (54.15, 59.27),
+                (16.32, 107.59), (94.69, 67.09) in sbu_part
+   SIGNOFF FAIL sbu_part (not signed off): 24 passed; failed: rtl, ir, drc, record
+
+The equivalence checker proves the same final netlist equal to the RTL
+(exit 0, 2,495 compare points, ``make eqcheck-part``), so the six registers
+of the rtl check are not a known fault of the netlist, and their cause was not
+found. The drop halved from the first run with the denser grid but is still
+0.03 points over, at the same partial file. The DRC deck ran on 76 of the
+die's 377 windows, so the three V0 cuts may not be all. These items are open
+in ``signoff/pending``. The run was not repeated with ``--record``, so
+``runs/signoff.csv`` has no row yet.

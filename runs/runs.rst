@@ -6,7 +6,10 @@ Every run that decided something is listed in this table, newest last. WNS
 and TNS are setup figures at the slow corner (SS, 0.63 V, 100 C) with 5%
 derates and 10% on the memories. Hold is read with ideal clocks before the
 clock tree. Figures that rest on the typical-only memory views are estimates.
-Each run's record is named in the last column.
+Each run's record is named in the last column. Sign-off rows give the
+sign-off's own worst slacks over every mode and corner and its synthesis
+cell count; route rows give the flow's figures and the cells after
+routing.
 
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================
 Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   DRC   Cells         Record
@@ -21,4 +24,9 @@ Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   D
 8    sbu       placement   4       -8.6        -21.6      15.0      n/a        n/a   93,850        top_revision_placement.rst
 9    sbu_part  route       4       8.3         0.0        8.8       6 edges    3     94,526        partition_first_route.rst
 10   sbu_part  route       4       16.9        0.0        8.0       42 edges   0     93,691        partition_first_route.rst
+11   sbu_part  sign-off    4       -233.3      n/a        -23.6     n/a        0     79,744        partition_first_signoff.rst
+12   sbu_part  route       4       13.6        0.0        10.2      24 edges   0     95,984        partition_first_signoff.rst
+13   sbu_part  sign-off    4       20.9        n/a        1.8       n/a        0     79,737        partition_first_signoff.rst
+14   sbu       route       4       5.8 (est.)  0.0        8.2       271 edges  32    106,234       top_first_route.rst
+15   sbu       sign-off    4       see record  n/a        see rec.  n/a        32    71,438        top_first_signoff.rst
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================
