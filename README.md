@@ -23,8 +23,8 @@ and each has had one whole `signoff run`: the partition ends in SIGNOFF FAIL
 with 24 checks passed and rtl, ir, drc and record open, the top in SIGNOFF FAIL
 with the misses listed in `signoff/pending` and `runs/top_first_signoff.rst`.
 The partition is close to clean; the top is not. Its router left 32 markers,
-one of them a short between two signal nets, so it has no extraction, and the
-flat timing and clock checks have not run on it.
+with four shorts, so the flow has no extraction of it. The flat timing and
+clock checks were run on the sign-off's parasitics of the top.
 
 The figures below come from the runs in `runs/runs.rst`, made on commit
 `1815817` and the commits before it in this table's order.
@@ -51,7 +51,9 @@ The targets and the measured results are compared in this table.
 | Bench runs | all pass | 11 of 11 at both levels | sign-off bench |
 | Mutants | 85% of 30, 70% of 20 | partition 29 of 30, top 30 of 30 | sign-off mutants |
 | Coverage | 90% lines and branches | over 99% at both levels | sign-off coverage |
-| Flat timing and flat clock over both levels | slack >= 0; 650 ps, 120 ps | not run on the final top (no top SPEF) | `make check-flat-timing check-clock` |
+| Flat timing over both levels, func/bist/tap | slack >= 0 | SS setup +11.3 ps, FF hold +10.2 ps | own check, sign-off's top SPEF |
+| Flat timing, shift/capture | slack >= 0 | -470.4 ps setup, -85.7 ps hold on reset paths (open) | own check |
+| Flat clock over both levels | 650 ps insertion, 120 ps skew | 594.1 ps max, 98.4 ps skew at SS | own check |
 
 LANES is 4. Trial synthesis gave 114,040 partition cells at LANES = 8 and
 79,841 at LANES = 4 (`runs/flow_first_synthesis.rst`), and LANES is set to
@@ -77,8 +79,8 @@ finding or a failing test. The freeze fixes these outlines:
 What is open is listed in `signoff/pending`, each with its figure. The main
 items are these:
 
-- The top's 32 router markers and the short that stops its extraction, and
-  with them the flat timing and clock checks on the final top.
+- The top's 32 router markers and four shorts, which stop the flow's
+  extraction, and the scan-mode reset paths that flat timing finds.
 - The partitions' RTL assertions fire at the first clock edge of the
   gate-level runs at the top, before the top's registered reset reaches the
   partitions, so the top's gatesim fails from every start.
