@@ -7,9 +7,9 @@ Run record: first whole sign-off of the top
 
 The routed top of run 14 (commit ``c01b0eb``), with the partition of run 13,
 was put through a whole ``signoff run signoff/sbu.toml -j 4`` from 19:06.
-The checks that had reported when this record was written, 70 minutes in,
-are given in this table. Timing, clocks, electrical, power, ir, routing and
-drc were still running, so their verdicts are not part of this record.
+The checks that had reported when this record was written, 95 minutes in,
+are given in this table. Timing, clocks, electrical, ir, routing and drc were
+still running, so their verdicts are not part of this record.
 
 ===========  =======  ======================================================================
 Check        Verdict  Figure or first failing item
@@ -27,6 +27,9 @@ gatesim      FAIL     0 of 22: partition assertions fire at the first edge
 grid         PASS     7 of 7
 mutants      PASS     2 of 2
 lvs          FAIL     4 shorts
+crossings    PASS     15 of 15
+power        PASS     3 of 3
+macros       PASS     23 of 23
 ===========  =======  ======================================================================
 
 2. Causes
