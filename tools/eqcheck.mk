@@ -2,9 +2,10 @@
 # eqcheck.mk : equivalence of the last netlists against the RTL
 # ============================================================================
 
-EQ_TIMEOUT ?= 1800
-EQ_WALL    ?= 1200
-EQ_THREADS ?= 2
+EQ_TIMEOUT      ?= 1800
+EQ_WALL         ?= 1200
+EQ_THREADS      ?= 2
+EQ_CASE_THREADS ?= 4
 
 # The checker refuses any path through a symbolic link, and build is one.
 EQ_ROOT = $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/eq
@@ -67,14 +68,21 @@ eqcheck-part:
 	$(call eq_job,sbu_part,$(EQ_PART_LIBS),clk,$(EQ_PART),ref.v,--hints $(BUILD)/sbu_part/stages)
 	$(call eq_run,$(EQ_PART),equivalent,eqcheck-part)
 
-# One AND gate of the routed netlist turned into an OR must be found.
+# One AND gate of the final netlist turned into an OR must be found. The
+# gate is taken near an output or macro pin, because a gate picked by its
+# place in the file sat in an adder that feeds registers alone, and the
+# checker found no trace from it to a port in 837 s (exit 2).
 EQ_PART_CASE = $(EQ_ROOT)/sbu_part_case
+
+# The hints no longer fit a changed netlist, so the cases search longer than
+# the proofs and get more threads.
+eqcheck-part-case eqcheck-top-case: EQ_THREADS = $(EQ_CASE_THREADS)
 
 eqcheck-part-case:
 	$(call eq_need,$(EQ_PART_NETLIST) $(BUILD)/sbu_part/stages/hints.lec)
 	$(call eq_reference,sbu_part,$(PART_RTL),$(EQ_PART_LIBS),,$(EQ_PART_CASE))
 	$(PYTHON) tools/eqcheck_netlist.py $(EQ_PART_NETLIST) --top sbu_part --out $(EQ_PART_CASE)/in/net.v --remove-port scan_out \
-	  --change-gate AND2x2:OR2x2 --index 1000
+	  --change-gate AND2x2:OR2x2 --libs $(EQ_PART_LIBS)
 	$(call eq_job,sbu_part,$(EQ_PART_LIBS),clk,$(EQ_PART_CASE),ref.v,--hints $(BUILD)/sbu_part/stages)
 	$(call eq_run,$(EQ_PART_CASE),different,eqcheck-part-case)
 
@@ -112,7 +120,7 @@ eqcheck-top-case:
 	$(call eq_need,$(EQ_TOP_NETLIST) $(BUILD)/sbu/stages/hints.lec)
 	$(call eq_reference,sbu,$(TOP_RTL),$(EQ_TOP_LIBS),sbu_part,$(EQ_TOP_CASE))
 	$(PYTHON) tools/eqcheck_netlist.py $(EQ_TOP_NETLIST) --out $(EQ_TOP_CASE)/in/net.v \
-	  --boxes $(EQ_TOP_CASE)/in/ref.v.boxes $(EQ_TOP_COPY) --change-gate AND2x2:OR2x2 --index 1000
+	  --boxes $(EQ_TOP_CASE)/in/ref.v.boxes $(EQ_TOP_COPY) --change-gate AND2x2:OR2x2 --libs $(EQ_TOP_LIBS)
 	$(call eq_job,sbu,$(EQ_TOP_LIBS),clk tck,$(EQ_TOP_CASE),ref.v,$(EQ_TOP_OPTIONS))
 	$(call eq_run,$(EQ_TOP_CASE),different,eqcheck-top-case)
 

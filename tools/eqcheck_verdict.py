@@ -47,7 +47,7 @@ def main():
     if args.expect == "equivalent":
         passed = code == 0 and verdict == "EQUIVALENT" and compared > 0 and min(stores) > 0
     else:
-        passed = code == 1 and verdict != "EQUIVALENT" and differences > 0
+        passed = code == 1 and verdict == "NOT-EQUIVALENT" and differences > 0
     if not passed:
         sys.exit(f"{args.label}: FAIL, expected {args.expect}")
     print(f"{args.label}: PASS, {args.expect} as expected")
