@@ -101,16 +101,28 @@ module grad_scalar
     .y   (u)
   );
 
-  delay_reg #(
-    .WIDTH (32),
-    .DEPTH (FP_MUL_LAT + EXP_LAT),
-    .RESET (1'b0)
-  ) u_u_delay (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .in    (u),
-    .out   (u_late)
-  );
+  // u delay
+  // Each stage is the register of its own generate block, so that the RTL
+  // and the netlist give every bit the same name. With delay_reg's unpacked
+  // array the sign-off comparison with the RTL read the stages flattened in
+  // reverse order, had to pair them by behaviour, and failed on bit 30,
+  // which is nearly always 1 after reset.
+  localparam int U_DEPTH = FP_MUL_LAT + EXP_LAT;
+
+  fp32_t u_stage [U_DEPTH+1];
+
+  assign u_stage[0] = u;
+  assign u_late     = u_stage[U_DEPTH];
+
+  for (genvar k = 0; k < U_DEPTH; k++) begin : g_u_delay
+    fp32_t held;
+
+    always_ff @(posedge clk) begin
+      held <= u_stage[k];
+    end
+
+    assign u_stage[k+1] = held;
+  end
 
   fp32_mul u_weight (
     .clk (clk),

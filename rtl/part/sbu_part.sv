@@ -167,11 +167,8 @@ module sbu_part
     .phase2_k       (phase2_k)
   );
 
-  // Checks wait for the reset pin as well as the reset flop, because the flop
-  // powers up undefined and would let them run on state that no reset cleared.
+  // Armed in the checks section, in simulation only
   logic check_en;
-
-  assign check_en = rst_n && reset_n;
 
   // ==========================================================================
   // BIST engine
@@ -438,6 +435,23 @@ module sbu_part
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for the reset pin as well as the reset flop, because the
+  // flop powers up undefined. They also wait until the pin has been low at a
+  // clock edge, because the top drives the pin from flops that can power up
+  // high, which armed them on uncleared state in the top's gate-level runs.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign check_en = reset_seen && rst_n && reset_n;
+
   always_ff @(posedge clk) begin
     if (check_en && !bist_en_q) begin
       assert (score_valid == lanes_valid)
@@ -448,5 +462,6 @@ module sbu_part
         else $error("sbu_part: ds does not meet the phase 2 lanes");
     end
   end
+`endif
 
 endmodule
