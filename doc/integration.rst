@@ -69,7 +69,9 @@ Release trst_n with tms held at 1, or with tck stopped. The controller then
 stays in Test-Logic-Reset even if the release falls close to a tck edge.
 
 In test mode the synchronizers are bypassed and the registers take their resets
-straight from rst_n and axi_rst_n, where the scan patterns control them.
+straight from rst_n and axi_rst_n, where the scan patterns control them. The
+port gating of the readies and res_valid is held open in test mode, so no path
+runs from a reset pin to an output. These outputs then follow their registers.
 
 3 Reset of one domain alone
 ===========================

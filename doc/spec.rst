@@ -536,7 +536,9 @@ asynchronous reset. The TAP is the exception. Its state, instruction register
 and test controls have an asynchronous clear from trst_n, because tck may be
 stopped at power-up, and they are outside the scan chains. In test mode the
 synchronizer outputs are bypassed and the reset ports drive the resets
-directly, where scan can control them.
+directly, where scan can control them. The port gating copies are then held
+released, because a path from rst_n through the gating to the readies could
+not meet the scan clock's input and output budgets of half a period each.
 
 The modes are listed below with their constraint files.
 

@@ -5,6 +5,7 @@
 module axi_regs (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        axi_gate_n,
   input  logic [7:0]  axi_awaddr,
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -95,10 +96,11 @@ module axi_regs (
   end
 
   // Handshake outputs are gated with the reset, so they drop as soon as the
-  // reset synchronizer asserts and not one axi_clk edge later.
-  assign axi_awready = write_ready && axi_rst_n;
-  assign axi_wready  = write_ready && axi_rst_n;
-  assign axi_bvalid  = write_response && axi_rst_n;
+  // reset synchronizer asserts and not one axi_clk edge later. axi_gate_n
+  // is that reset outside test mode.
+  assign axi_awready = write_ready && axi_gate_n;
+  assign axi_wready  = write_ready && axi_gate_n;
+  assign axi_bvalid  = write_response && axi_gate_n;
 
   // RW registers
   always_ff @(posedge axi_clk) begin
@@ -188,7 +190,7 @@ module axi_regs (
     end
   end
 
-  assign axi_arready = read_ready && axi_rst_n;
-  assign axi_rvalid  = read_valid && axi_rst_n;
+  assign axi_arready = read_ready && axi_gate_n;
+  assign axi_rvalid  = read_valid && axi_gate_n;
 
 endmodule

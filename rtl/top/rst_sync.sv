@@ -10,6 +10,7 @@ module rst_sync (
   input  logic test_mode,
   output logic core_rst_n,
   output logic axi_rst_sync_n,
+  output logic axi_gate_n,
   output logic west_rst_n,
   output logic east_rst_n
 );
@@ -50,8 +51,15 @@ module rst_sync (
   // Scan bypass
   // In test_mode the raw ports drive the resets, so scan can control them
   assign core_rst_n     = test_mode ? rst_n : core_synced_n;
-  assign west_rst_n     = test_mode ? rst_n : west_synced_n;
-  assign east_rst_n     = test_mode ? rst_n : east_synced_n;
   assign axi_rst_sync_n = test_mode ? axi_rst_n : axi_synced_n;
+
+  // The port gating copies are held released in test_mode. Driven from the
+  // reset pins there, they made paths to the readies and valids that
+  // the scan clock's input and output budgets of half a period each could
+  // never meet (flat timing, shift and capture modes). The readies still come
+  // from registers that core_rst_n clears.
+  assign west_rst_n     = test_mode ? 1'b1 : west_synced_n;
+  assign east_rst_n     = test_mode ? 1'b1 : east_synced_n;
+  assign axi_gate_n     = test_mode ? 1'b1 : axi_synced_n;
 
 endmodule

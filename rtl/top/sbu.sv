@@ -82,6 +82,7 @@ module sbu
   logic axi_clk;
   logic core_rst_n;
   logic axi_rst_sync_n;
+  logic axi_gate_n;
   logic test_mode;
   logic bist_running;
   logic datapath_rst_n;
@@ -105,6 +106,7 @@ module sbu
     .test_mode      (test_mode),
     .core_rst_n     (core_rst_n),
     .axi_rst_sync_n (axi_rst_sync_n),
+    .axi_gate_n     (axi_gate_n),
     .west_rst_n     (west_rst_n),
     .east_rst_n     (east_rst_n)
   );
@@ -172,6 +174,7 @@ module sbu
   axi_regs u_axi_regs (
     .axi_clk     (axi_clk),
     .axi_rst_n   (axi_rst_sync_n),
+    .axi_gate_n  (axi_gate_n),
     .axi_awaddr  (axi_awaddr),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
