@@ -8,13 +8,15 @@ BUILD     := build
 PYTHON    ?= python3
 OPENROAD  ?= openroad
 
+.DEFAULT_GOAL := all
+
 include flow/asap7.mk
 include tools/tools.mk
 include tools/sim.mk
 include tools/eqcheck.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all part top route-part final-part route-top final-top bumps check-bumps counts images check-floorplan check-floorplan-part check-floorplan-top \
+.PHONY: all part top route-part final-part route-top eco-top final-top bumps check-bumps counts images check-floorplan check-floorplan-part check-floorplan-top \
     check-floorplan-case clean-part clean-top FORCE
 
 all: part top
@@ -165,9 +167,12 @@ final-part: $(PART)/sbu_part.gds $(PART)/sbu_part.v $(PART)/sbu_part_scan_chains
 PART_VIEWS := $(PART)/sbu_part.lef $(PART)/sbu_part_slow.lib $(PART)/sbu_part_fast.lib \
     $(PART)/sbu_part_typ.lib
 VIEW_ENV = $(PART_LAYOUT_ENV) SBU_VIEW_SDC=1
+# The layers on which the top routes in the partitions' pin band
+ABSTRACT_DETAIL_LAYERS := M1 M2 M3 M4 M5
 
 $(PART)/abstract.stamp: $(PART)/final.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< $(PART)/route.spef flow/abstract.tcl $(LAYOUT_COMMON) $(PART_SDC_FILES)
+	@$(PYTHON) flow/stamp.py $@ $< $(PART)/route.spef flow/abstract.tcl flow/trim_abstract.py \
+	  flow/settings_sbu_part.tcl $(LAYOUT_COMMON) $(PART_SDC_FILES)
 
 # Each corner's view comes from a session of its own, because a session with
 # several corners gives every view the slow clock-to-output.
@@ -177,6 +182,8 @@ $(PART)/sbu_part.lef: $(PART)/abstract.stamp
 	  $(VIEW_ENV) VIEW_CORNER=fast CELL_LIBS="$(FAST_CELL_LIBS)")
 	$(call run_layout,sbu_part,flow/abstract.tcl,abstract_typ.log,\
 	  $(VIEW_ENV) VIEW_CORNER=typ CELL_LIBS="$(TYP_CELL_LIBS)")
+	$(PYTHON) flow/trim_abstract.py $(PART)/sbu_part_detail.lef --coarse $(PART)/sbu_part_coarse.lef \
+	  --detail-layers $(ABSTRACT_DETAIL_LAYERS) --out $@
 
 $(filter %.lib,$(PART_VIEWS)): $(PART)/sbu_part.lef
 
@@ -273,12 +280,25 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 # Top: fill, final database, netlist and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP)/final.stamp: $(TOP)/route.odb FORCE
+# ----------------------------------------------------------------------------
+# Top: scan-mode hold repair on the routed database
+# ----------------------------------------------------------------------------
+
+TOP_ECO_SDC := constraints/sbu_shift.sdc
+
+$(TOP)/eco.stamp: $(TOP)/route.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(TOP)/route_summary.rpt flow/eco.tcl $(wildcard tools/hooks/eco.tcl) \
+	  $(TOP_ECO_SDC) $(TOP_STAGE_INPUTS)
+
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(call run_layout,sbu,flow/eco.tcl,eco.log,$(TOP_REPAIR_ENV) ECO_SDC=$(TOP_ECO_SDC))
+
+$(TOP)/final.stamp: $(TOP)/eco.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< flow/final.tcl flow/scan_trace.tcl $(PART)/sbu_part_scan_chains.txt \
 	  $(TOP_STAGE_INPUTS)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call run_layout,sbu,flow/final.tcl,final.log,$(TOP_SCAN_ENV))
+	$(call run_layout,sbu,flow/final.tcl,final.log,$(TOP_SCAN_ENV) ROUTED_STAGE=eco)
 
 $(TOP)/final.def $(TOP)/sbu.v $(TOP)/sbu_scan_chains.txt: $(TOP)/final.odb
 
@@ -299,6 +319,7 @@ check-bumps: $(TOP)/floorplan.odb
 	$(PYTHON) flow/bumps.py --def $(TOP)/floorplan.def --settings flow/settings_sbu.tcl --out $(BUMPS) --check
 
 route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/sbu.gds $(TOP)/sbu.v $(TOP)/sbu_scan_chains.txt $(TOP)/sbu.png
 
 top: final-top

@@ -108,13 +108,13 @@ check-scan-lengths-top:
 	  --partition-chains $(BUILD)/sbu_part/sbu_part_scan_chains.txt
 
 SCAN_CASE     := tests/cases/scan_lengths_unbalanced
-SCAN_TOP_CASE := tests/cases/scan_lengths_top_segments
+SCAN_LENGTHS_TOP_CASE := tests/cases/scan_lengths_top_segments
 
 check-scan-lengths-case: | $(CENSUS_LOGS)
 	! $(PYTHON) checks/scan_lengths.py $(SCAN_CASE)/sbu_part_scan_chains.txt --count $(PART_SCAN_CHAINS) \
 	  --max-spread-pct $(SCAN_SPREAD_PCT) --settings $(SYNC_SETTINGS) > $(CENSUS_LOGS)/scan_case.log 2>&1
 	$(call expect_lines,$(SCAN_CASE)/expect.txt,$(CENSUS_LOGS)/scan_case.log)
-	! $(PYTHON) checks/scan_lengths.py $(SCAN_TOP_CASE)/sbu_scan_chains.txt --count $(TOP_SCAN_CHAINS) \
+	! $(PYTHON) checks/scan_lengths.py $(SCAN_LENGTHS_TOP_CASE)/sbu_scan_chains.txt --count $(TOP_SCAN_CHAINS) \
 	  --max-spread-pct $(SCAN_SPREAD_PCT) --settings $(SYNC_SETTINGS) \
-	  --partition-chains $(SCAN_TOP_CASE)/sbu_part_scan_chains.txt > $(CENSUS_LOGS)/scan_top_case.log 2>&1
-	$(call expect_lines,$(SCAN_TOP_CASE)/expect.txt,$(CENSUS_LOGS)/scan_top_case.log)
+	  --partition-chains $(SCAN_LENGTHS_TOP_CASE)/sbu_part_scan_chains.txt > $(CENSUS_LOGS)/scan_top_case.log 2>&1
+	$(call expect_lines,$(SCAN_LENGTHS_TOP_CASE)/expect.txt,$(CENSUS_LOGS)/scan_top_case.log)

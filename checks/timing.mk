@@ -18,7 +18,7 @@ $(STA_DIR):
 # ----------------------------------------------------------------------------
 
 FLAT_TOP_NETLIST  ?= $(BUILD)/sbu/sbu.v
-FLAT_TOP_SPEF     ?= $(BUILD)/sbu/route.spef
+FLAT_TOP_SPEF     ?= $(BUILD)/sbu/eco.spef
 FLAT_PART_NETLIST ?= $(BUILD)/sbu_part/sbu_part.v
 FLAT_PART_SPEF    ?= $(BUILD)/sbu_part/route.spef
 FLAT_INSTANCES    := u_part0 u_part1 u_part2 u_part3

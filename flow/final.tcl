@@ -4,7 +4,12 @@
 
 source flow/common.tcl
 
-read_db $stage_dir/route.odb
+# The top's routed database has been through the scan-mode hold repair.
+set routed_stage route
+if {[info exists ::env(ROUTED_STAGE)]} {
+    set routed_stage $::env(ROUTED_STAGE)
+}
+read_db $stage_dir/$routed_stage.odb
 
 # ----------------------------------------------------------------------------
 # Fill

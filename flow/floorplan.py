@@ -229,6 +229,8 @@ def partition_plan(instances, cells, part, top):
         "macro_area": macro_area,
         "utilization": (logic_area + macro_area) / (core_width * core_height),
         "macro_halo": halo,
+        "routing_obstructions": [[layer, [0.0, 0.0, die_width, float(part["pin_edge_clearance"])]]
+                                 for layer in part["pin_edge_layers"]],
     }
     return figures, placements
 
@@ -252,7 +254,9 @@ def partition_pins(part, figures):
 
     excluded = [side for side in ("left", "right", "top") if side not in part["pin_sides"]]
     exclude = " ".join(f"-exclude {side}:*" for side in excluded)
-    # Pins three tracks apart leave the top's wires room to reach them.
+    # Pins three tracks apart leave the top's wires room to reach them, and
+    # their length lets the top end its M5 wires on the track grid inside them.
+    lines.append(f"set_pin_length -ver_length {part['pin_length']}")
     lines.append(f"place_pins -hor_layers {{{' '.join(part['pin_layers_hor'])}}} "
                  f"-ver_layers {{{' '.join(part['pin_layers_ver'])}}} {exclude} "
                  f"-min_distance {part['pin_min_tracks']} -min_distance_in_tracks")
@@ -342,14 +346,6 @@ def top_plan(instances, cells, top):
     obstructions = [[layer, [x, part_y + keep, x + part["width"], part_y + part["height"]]]
                     for _, m, x, _, _ in placements if m == "sbu_part"
                     for layer in top["partition_obstruction_layers"]]
-
-    # The partitions' pin stubs on M6 sit in the first 0.4 um above their
-    # edge, below their first M6 strap. The top keeps its M6 wires clear of
-    # them, because it reaches the M5 pins from below.
-    edge_band = float(top["partition_edge_band"])
-    obstructions += [[layer, [x, part_y - 0.096, x + part["width"], part_y + edge_band]]
-                     for _, m, x, _, _ in placements if m == "sbu_part"
-                     for layer in top["partition_edge_layers"]]
 
     figures = {
         "level": "sbu",

@@ -45,6 +45,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells sbu_part
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
+# The core grid's M6 straps stop at the partitions, whose own M6 straps are
+# their supply pins. The obstructions hold only while the grid is built, and
+# the top's signals may still use M6 over a partition where its view is free.
+set block [ord::get_db_block]
+set grid_obstructions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sbu_part"} {
+        set box [$inst getBBox]
+        lappend grid_obstructions [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M6] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
@@ -54,3 +67,7 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -default \
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+
+foreach obstruction $grid_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}

@@ -38,4 +38,13 @@ add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -spacing $m5_stra
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
+# The register files' bars are fed at their middle, which is the partition's
+# worst drop, so their straps are denser than over the other memories.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells $register_file_cells \
+    -orient {R0 R180 MX MY} -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+add_pdn_stripe -grid register_files -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $register_file_m5_strap_pitch -offset 0.300
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+
 pdngen

@@ -36,41 +36,8 @@ detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_ro
 # nothing.
 check_antennas -report_file $stage_dir/route_antenna.rpt
 
+# The layout tool's own repair of the router's last markers
 run_hook route
-
-# Nets at the markers that are left are ripped up and routed again.
-set block [ord::get_db_block]
-for {set round 0} {$round < $route_repair_rounds} {incr round} {
-    set channel [open $drc_file]
-    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $channel]]]
-    close $channel
-    set nets {}
-    foreach name $names {
-        set net [$block findNet [string range $name 4 end]]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            lappend nets $net
-        }
-    }
-    set ripped [llength $nets]
-
-    # A round that would rip up more than a few hundred nets no longer
-    # converges, and the stage stops with the markers it has.
-    if {!$ripped || $ripped > $route_repair_nets_max} {
-        break
-    }
-
-    # The ripped nets get new guides from an incremental global route, or
-    # the detailed router leaves some of them open.
-    global_route -start_incremental
-    foreach net $nets {
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    puts "route.tcl: round [expr {$round + 1}] routes $ripped nets at markers again"
-    detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -verbose 1
-    run_hook route
-}
 
 write_db $stage_dir/route.odb
 write_def $stage_dir/route.def

@@ -58,6 +58,23 @@ proc lockup {block db master name clock_net data_net x y} {
     return $net
 }
 
+# The gate passes the chain only while scan_en is high. Outside shift the
+# partition's scan input then holds the 0 that the RTL ties it to.
+proc part_gate {block db partition chain data_net x y} {
+    set enable [[$partition findITerm scan_en] getNet]
+    if {$enable eq "NULL"} {
+        error "scan_stitch_top.tcl: [$partition getName]/scan_en is not connected"
+    }
+    set gate [odb::dbInst_create $block [$db findMaster $::scan_part_gate] "scan_gate_${chain}_in"]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $data_net
+    [$gate findITerm B] connect $enable
+    set net [odb::dbNet_create $block "scan_gate_${chain}_in_y"]
+    [$gate findITerm Y] connect $net
+    return $net
+}
+
 # ----------------------------------------------------------------------------
 # Scan cells by location and branch
 # ----------------------------------------------------------------------------
@@ -148,6 +165,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set net [lockup $block $db $scan_lockup "scan_lockup_${chain}_in" \
                 [[[lindex $previous 0] findITerm CLK] getNet] $net $x $y]
             incr lockups
+            set net [part_gate $block $db $partition $chain $net $x $y]
             set tie_net [$part_in getNet]
             if {$tie_net ne "NULL"} {
                 $part_in disconnect

@@ -7,6 +7,11 @@
 
 set block [ord::get_db_block]
 
+# Timing repair may swap a cell to another threshold voltage.
+proc same_cell {master reference} {
+    expr {[regsub {_(L|R|SL)$} $master ""] eq [regsub {_(L|R|SL)$} $reference ""]}
+}
+
 # Scan inputs reached from a net through buffers and inverters, each with the
 # number of inversions on the way.
 proc scan_targets {net inversions} {
@@ -27,13 +32,17 @@ proc scan_targets {net inversions} {
             if {[string match {scan_in\[*} $pin]} {
                 lappend found [list block $iterm $inversions]
             }
-        } elseif {[info exists ::scan_lockup] && $master eq $::scan_lockup} {
+        } elseif {[info exists ::scan_lockup] && [same_cell $master $::scan_lockup]} {
             if {$pin eq "D"} {
                 lappend found [list lockup $inst $inversions]
             }
         } elseif {[regexp $::scan_cell_pattern $master]} {
             if {$pin eq "SI"} {
                 lappend found [list cell $inst $inversions]
+            }
+        } elseif {[info exists ::scan_part_gate] && [same_cell $master $::scan_part_gate]} {
+            if {$pin eq "A"} {
+                lappend found {*}[scan_targets [[$inst findITerm Y] getNet] $inversions]
             }
         } elseif {[regexp {^(BUF|HB)} $master] || [regexp {^(INV|CKINV)} $master]} {
             set step [regexp {^(INV|CKINV)} $master]

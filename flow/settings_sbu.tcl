@@ -17,8 +17,6 @@ set channel_max            12.0
 set partition_count        4
 set partition_pin_band     2.16
 set partition_obstruction_layers {M1 M2 M3 M4 M5}
-set partition_edge_layers  {M6}
-set partition_edge_band    0.4
 set macro_halo             2.16
 set strip_height_min       108.0
 set macro_gap              8.64
@@ -98,6 +96,9 @@ set scan_balance_max       0.02
 set scan_inverter          INVx2_ASAP7_75t_R
 set scan_port_buffer       BUFx4_ASAP7_75t_R
 set scan_lockup            DLLx1_ASAP7_75t_L
+# Each partition's scan input is gated with scan_en, so that it stays at the
+# RTL's 0 outside shift.
+set scan_part_gate         AND2x2_ASAP7_75t_R
 set sync_first_stages      {*.meta$*}
 set scan_exclude           {u_tap.*}
 set scan_stitch_script     flow/scan_stitch_top.tcl
@@ -130,8 +131,15 @@ set route_setup_target     -42
 # all one track over the derated capacity, and the detailed router's check
 # is the gate beyond this count.
 set route_overflow_max     300
-# Rip-up rounds on the top opened nets that the router did not close again,
-# so the top keeps the repair of the router's own last pass.
-set route_repair_rounds    0
+# Rip-up rounds on the top have opened nets that the router did not close
+# again, so a round that leaves more markers or any open is taken back.
+set route_repair_rounds    3
 set route_repair_nets_max  200
 set filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Scan-mode hold repair
+# ----------------------------------------------------------------------------
+
+set eco_rounds             2
+set eco_hold_margin        5

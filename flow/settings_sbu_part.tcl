@@ -21,6 +21,13 @@ set clock_pin              clk
 set pin_layers_hor         {M4}
 set pin_layers_ver         {M5}
 set pin_min_tracks         3
+set pin_length             0.192
+set abstract_edge_detail   2.16
+# The top reaches the south pins on every layer up to M6. The partition
+# keeps its own wires clear of that edge, except on the pins' M5 tracks, so
+# that the two sides never meet there.
+set pin_edge_layers        {M1 M2 M3 M4 M6}
+set pin_edge_clearance     0.32
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -32,6 +39,8 @@ set m5_strap_width         0.12
 set m5_strap_spacing       0.072
 set m5_strap_pitch         2.7
 set memory_m5_strap_pitch  1.08
+set register_file_cells    {fakeregfile_64x64}
+set register_file_m5_strap_pitch 0.72
 set m6_strap_width         0.288
 set m6_strap_spacing       0.096
 set m6_strap_pitch         2.7
