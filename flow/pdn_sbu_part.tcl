@@ -31,8 +31,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The macros' supply pins are M4 bars. Each memory draws several mA, so its
 # own dense M5 straps take the current from the bars up to M6.
+# The memory grids' halo is narrower than the rows' cut, so the core straps
+# still cross the rail at each row's end beside a memory and feed it.
 define_pdn_grid -name memories -voltage_domains CORE -macro -default \
-    -orient {R0 R180 MX MY} -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+    -orient {R0 R180 MX MY} -halo "$memory_grid_halo $memory_grid_halo $memory_grid_halo $memory_grid_halo"
 add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
     -pitch $memory_m5_strap_pitch -offset 0.300
 add_pdn_connect -grid memories -layers {M4 M5}
@@ -41,7 +43,7 @@ add_pdn_connect -grid memories -layers {M5 M6}
 # The register files' bars are fed at their middle, which is the partition's
 # worst drop, so their straps are denser than over the other memories.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells $register_file_cells \
-    -orient {R0 R180 MX MY} -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+    -orient {R0 R180 MX MY} -halo "$memory_grid_halo $memory_grid_halo $memory_grid_halo $memory_grid_halo"
 add_pdn_stripe -grid register_files -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
     -pitch $register_file_m5_strap_pitch -offset 0.300
 add_pdn_connect -grid register_files -layers {M4 M5}

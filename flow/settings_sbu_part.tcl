@@ -39,6 +39,7 @@ set m5_strap_width         0.12
 set m5_strap_spacing       0.072
 set m5_strap_pitch         2.7
 set memory_m5_strap_pitch  1.08
+set memory_grid_halo       1.62
 set register_file_cells    {fakeregfile_64x64}
 set register_file_m5_strap_pitch 0.72
 set m6_strap_width         0.288
