@@ -127,4 +127,4 @@ registers = ["u_dq_partial.*valid*", "u_dq_partial.*update*", "u_dq_partial.acti
              "u_dk_update.ds_slot*", "u_grad_scalar.u_valid.*", "u_score.*valid*", "u_score.*index*",
              "u_slots.read_ptr*", "u_phase2_start.*", "phase2_start", "partial_valid", "ds_valid",
              "u_bc_in.u_q_line.*", "u_bc_in.u_k_line.*"]
-reason    = "merged pipeline registers of equal value; the final netlist is proved equal to the RTL by the equivalence checker"
+reason    = "synthesis merges valid pipelines of equal value, and the comparison reads the stages of a one-bit delay line in reverse order, so their names pair the wrong stages; the final netlist is proved equal to the RTL by the equivalence checker"
