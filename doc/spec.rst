@@ -651,6 +651,22 @@ checkerboard, so each rail has one bump per 5,000 um2, about 38 bumps per rail
 over the die. Each bump is fed as its pad footprint on the M9 straps, not as a
 point.
 
+Each memory has its own M5 straps, 1.08 um apart over the SRAMs and 0.72 um
+over the register files, which are fed at the middle of their M4 bars. The
+memory grids' halo (1.62 um) is narrower than the rows' cut (2.16 um), so the
+core straps also feed the rail of the row beside each memory.
+
+6.5 Partition boundary
+----------------------
+
+The partition pins are M5 shapes 0.024 um wide and 0.192 um long, at least
+three tracks apart. The partition keeps M1 to M4 and M6 0.32 um clear of its
+south edge, so it reaches its pins only on their own M5 tracks, and the top
+reaches them from below. The top routes below M6 only in a 2.16 um band along
+that edge and crosses the partitions on M6 and M7. The partition's view
+holds its exact shapes in that band on M1 to M5 and grown shapes on M6,
+with its own wires into the pins cut back to the pins' tops.
+
 7 Budgets
 =========
 

@@ -29,4 +29,7 @@ Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   D
 13   sbu_part  sign-off    4       20.9        n/a        1.8       n/a        0     79,737        partition_first_signoff.rst
 14   sbu       route       4       5.8 (est.)  0.0        8.2       271 edges  32    106,234       top_first_route.rst
 15   sbu       sign-off    4       see record  n/a        see rec.  n/a        32    71,438        top_first_signoff.rst
+16   sbu_part  route       4       12.9        0.0        8.5       14 edges   0     95,019        top_clean_route.rst
+17   sbu       route       4       25.9        0.0        5.9       19 edges   0     106,632       top_clean_route.rst
+18   sbu_part  sign-off    4       21.1        n/a        8.6       n/a        1     79,737        partition_third_signoff.rst
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================
