@@ -72,7 +72,8 @@ started while make was still streaming the partition's GDS for the top
 database with the GDS of the layout before. The lvs check was run again on
 the finished GDS with ``signoff run signoff/sbu_part.toml --only lvs``, and
 passed 7 of 7 in 129 s. The drc check was run again the same way, with
-``--only drc``; its result is given in section 3.
+``--only drc``. Its gds items then passed, and only the listed marker below
+was left (SIGNOFF PARTIAL, drc OPEN).
 
 3. Left open
 ============
