@@ -67,9 +67,9 @@ reason = "released through cell_reset_sync, and rst_n also through the divider's
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "axi_rst_n"]
+from   = ["rst_n"]
 modes  = ["func", "bist", "tap"]
-reason = "assertion passes the synchronizer's asynchronous clear to registers with a synchronous reset, which settle within the 8-cycle minimum reset, while release comes through the synchronizer"
+reason = "assertion passes the synchronizer's asynchronous clear to registers with a synchronous reset, which settle within the 8-cycle minimum reset, while release comes through the synchronizer; in these modes axi_rst_n reaches nothing but its own synchronizer"
 
 [[crossing]]
 scheme = "other"
