@@ -18,42 +18,51 @@ the strip that holds the top's memories and logic. The routed partition is
 
 ## Status
 
-The design is **not signed off**. Both levels are routed and streamed to GDS
-and each has had one whole `signoff run`: the partition ends in SIGNOFF FAIL
-with 24 checks passed and rtl, ir, drc and record open, the top in SIGNOFF FAIL
-with the misses listed in `signoff/pending` and `runs/top_first_signoff.rst`.
-The partition is close to clean; the top is not. Its router left 32 markers,
-with four shorts, so the flow has no extraction of it. The flat timing and
-clock checks were run on the sign-off's parasitics of the top.
+The design is **not signed off**. Both levels route with no router marker,
+are extracted and streamed to GDS, and have had a whole `signoff run` on the
+layout of commit `30c0f8a`.
 
-The figures below come from the runs in `runs/runs.rst`, made on commit
-`1815817` and the commits before it in this table's order.
+- The partition ends in SIGNOFF FAIL with 25 checks passed
+  (`runs/partition_third_signoff.rst`). Its lvs and drc items failed
+  because the run was started while make was still streaming its GDS. On
+  the finished GDS, lvs passes and drc is OPEN with one V0.M1.AUX.3 marker
+  of the router, which `signoff/pending` lists.
+- The top's whole run had not ended when this landed. Of the checks that
+  reported, equiv, rtl, gatesim (22 of 22), lvs, bench, coverage, mutants,
+  power and grid pass; crossings failed on a configuration entry that has
+  since been corrected and not rerun, and ir reads 6.8% against 2.1% at a
+  top memory (`runs/top_second_signoff.rst`). Timing, clocks, drc and
+  routing of the top had not reported; the flow's own extraction and the
+  flat checks on the same layout are met.
+
+The figures below come from the runs in `runs/runs.rst`, rows 16 to 19, made
+on commit `30c0f8a` (layout) and `411d38b` (sign-off configuration).
 
 The targets and the measured results are compared in this table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Partition size (planned 70,000) | sign-off size check | 79,737 cells at synthesis | partition sign-off |
-| Top size (planned 30,000) | sign-off size check | 71,438 cells at synthesis | top sign-off |
-| SLVT share | at most 25% of cells | 14.3% partition, 12.3% top (final netlists) | `make census` |
-| Partition setup / hold, sign-off | slack >= 0 | +20.9 ps / +1.8 ps, every mode and corner | partition sign-off |
-| Partition clock insertion / skew | 370 ps / 50 ps shares | 295 ps / 29.9 ps | partition sign-off |
-| Partition IR drop | 0.3% | 0.33% VDD, 0.32% VSS (open) | partition sign-off |
-| Partition power at the workload | none | 132.5 mW | partition sign-off |
-| Top setup / hold after routing | slack >= 0 | +5.8 ps / +8.2 ps on global-route estimates | route stage, no extraction |
-| Top clock insertion / skew, own registers | 240 ps share | 496 ps mean / 45.5 ps at SS (estimates) | route stage |
-| Router markers | 0 | partition 0; top 32 (open) | route stages |
-| Scan chains | 32, within 2% | 32 of 2,349 to 2,351 flops, 67 lockup latches; shift simulation passes on both final netlists | `make census`, `make check-gatesim` |
+| Top size (planned 30,000) | sign-off size check | 71,694 cells at synthesis | top synthesis |
+| SLVT share | at most 25% of cells | 13.3% partition, 14.3% top (final netlists) | `make census` |
+| Partition setup / hold, sign-off | slack >= 0 | +21.1 ps / +8.6 ps, every mode and corner | partition sign-off |
+| Partition clock latency / skew | 370 ps / 50 ps shares | 298 ps / 33.2 ps | partition sign-off |
+| Partition IR drop | 0.3% | 0.291% | partition sign-off |
+| Partition power at the workload | none | 133.1 mW | partition sign-off |
+| Top setup / hold after routing | slack >= 0 | +25.9 ps / +5.9 ps, extracted | route stage |
+| Top shift-mode hold after the repair stage | slack >= 0 | -50.1 ps before, +10.2 ps after | eco stage |
+| Router markers | 0 | partition 0, top 0 | route stages |
+| Scan chains | 32, within 2% | 32 of 2,349 to 2,351 flops, 66 lockup latches; shift simulation passes on both final netlists | `make census`, `make check-gatesim` |
 | BIST on the final netlist | clean passes, each fault named | 50 of 50 runs (2 clean, 1 fault in each of 48 macros) | `make check-bist-netlist` |
 | No unknown control output after reset | all known | 13 of 13 outputs known (four-state run) | `make check-xprop` |
 | Equivalence to the RTL | proved | partition and top final netlists EQUIVALENT, scan_en at 0 | `make eqcheck` |
 | Sustained workload rate | 0.45 at 8 lanes; 0.225 at 4 lanes | 0.2417 at 4 lanes | bench, test=workload |
-| Bench runs | all pass | 11 of 11 at both levels | sign-off bench |
-| Mutants | 85% of 30, 70% of 20 | partition 29 of 30, top 30 of 30 | sign-off mutants |
-| Coverage | 90% lines and branches | over 99% at both levels | sign-off coverage |
-| Flat timing over both levels, func/bist/tap | slack >= 0 | SS setup +11.3 ps, FF hold +10.2 ps | own check, sign-off's top SPEF |
-| Flat timing, shift/capture | slack >= 0 | -470.4 ps setup, -85.7 ps hold on reset paths (open) | own check |
-| Flat clock over both levels | 650 ps insertion, 120 ps skew | 594.1 ps max, 98.4 ps skew at SS | own check |
+| Mutants | 85% of 30, 70% of 20 | partition 29 of 30; top passes | sign-off mutants |
+| Coverage | 90% lines and branches | 100% in the partition; top passes | sign-off coverage |
+| Gate-level runs | all pass | partition 22 of 22, top 22 of 22 | sign-off gatesim |
+| Top IR drop | 2.1% | 6.83% (open) | top sign-off |
+| Flat timing over both levels, all five modes | slack >= 0 | SS setup +12.9 ps, FF hold +8.5 ps; shift and capture met | own check, flow's SPEFs |
+| Flat clock over both levels | 650 ps insertion, 120 ps skew | 597.6 ps max, 71.3 ps skew at SS | own check |
 
 LANES is 4. Trial synthesis gave 114,040 partition cells at LANES = 8 and
 79,841 at LANES = 4 (`runs/flow_first_synthesis.rst`), and LANES is set to
@@ -67,7 +76,16 @@ stays open in `signoff/pending` with that reason.
 The RTL is frozen at commit `2a07350`, whose last change gated the AXI BIST
 start pulse with the AXI reset after the four-state run found the stream
 readies unknown. Later RTL changes need a reason from a report, a review
-finding or a failing test. The freeze fixes these outlines:
+finding or a failing test. Three such changes were made after the freeze,
+each with its reason:
+
+| Commit | Change | Reason |
+|---|---|---|
+| `5a66ddd` | partition checks armed only after a seen reset (simulation only) | top gatesim failed 0 of 22 at the first edge |
+| `5a66ddd` | grad_scalar's u delay as one register per stage | sign-off rtl check could not pair the stages, six registers reported |
+| `e1d4190` | port gating held released in test mode | flat timing, shift and capture: -470 ps from rst_n to the readies |
+
+The freeze fixes these outlines:
 
 | Level | Outline | Notes |
 |---|---|---|
@@ -79,16 +97,13 @@ finding or a failing test. The freeze fixes these outlines:
 What is open is listed in `signoff/pending`, each with its figure. The main
 items are these:
 
-- The top's 32 router markers and four shorts, which stop the flow's
-  extraction, and the scan-mode reset paths that flat timing finds.
-- The partitions' RTL assertions fire at the first clock edge of the
-  gate-level runs at the top, before the top's registered reset reaches the
-  partitions, so the top's gatesim fails from every start.
-- The partition's IR drop of 0.33% against 0.3%, three V0 cuts in its DRC, and
-  six multiplier registers that the rtl check's random runs find different
-  while the equivalence checker proves the netlist equal.
-- The rewired scan inputs of the partitions, which the equivalence items of
-  sign-off compare as macro inputs.
+- The top's IR drop of 6.8% at its memories, whose grid has no straps of
+  its own, and the top checks that had not reported.
+- One V0.M1.AUX.3 marker in the partition: the router lays an M1 wire across
+  the arm of a cell's pin over its V0 cut.
+- The locked goal of 0.45 coordinates per cycle, written for 8 lanes.
+- Mutants that survive and are argued equivalent at the ports in
+  `runs/bench_mutants.rst`.
 
 ## Layout of the repository
 
