@@ -32,5 +32,5 @@ Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   D
 16   sbu_part  route       4       12.9        0.0        8.5       14 edges   0     95,019        top_clean_route.rst
 17   sbu       route       4       25.9        0.0        5.9       19 edges   0     106,632       top_clean_route.rst
 18   sbu_part  sign-off    4       21.1        n/a        8.6       n/a        1     79,737        partition_third_signoff.rst
-19   sbu       sign-off    4       not run     n/a        not run   n/a        n/a   71,694        top_second_signoff.rst
+19   sbu       sign-off    4       143.8       n/a        17.8      n/a        n/a   71,694        top_second_signoff.rst
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================

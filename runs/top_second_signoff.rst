@@ -29,13 +29,18 @@ mutants      PASS     2 of 2
 power        PASS     3 of 3
 grid         PASS     7 of 7
 ir           FAIL     6.83% on VDD, 6.86% on VSS (48 mV) at u_lsemem.u_ram, limit 2.1%
+parasitics   PASS     3 of 3
+electrical   PASS     31 of 31
+slack        PASS     111 of 111; func setup +143.8 ps at SS, hold +17.8 ps at FF
+corners      PASS     20 of 20
 ===========  =======  ======================================================================
 
-The run had not ended at 03:20, when this record was written for the
-session's landing: drc, routing, macros, parasitics, slack, clocks,
-electrical, corners, sdc, constrained, exceptions, goals and record had not
-reported, so the top has no verdict and no row in ``runs/signoff.csv`` from
-this run. The flow's own extracted timing and the flat timing and clock
+The run had not ended at 03:25, when this record was written for the
+session's landing: drc, routing, macros, clocks, sdc, constrained,
+exceptions, goals and record had not reported, so the top has no verdict and no row in ``runs/signoff.csv`` from
+this run. The slack figures are the first lines of the sign-off's own
+setup and hold reports of the func mode; the partitions are timed there by
+their Liberty views. The flow's own extracted timing and the flat timing and clock
 checks on the same layout are in ``runs/top_clean_route.rst``.
 
 2. Causes and fixes

@@ -29,10 +29,11 @@ layout of commit `30c0f8a`.
   of the router, which `signoff/pending` lists.
 - The top's whole run had not ended when this landed. Of the checks that
   reported, equiv, rtl, gatesim (22 of 22), lvs, bench, coverage, mutants,
-  power and grid pass; crossings failed on a configuration entry that has
+  power, grid, parasitics, electrical, corners and slack (111 of 111, every
+  mode and corner) pass; crossings failed on a configuration entry that has
   since been corrected and not rerun, and ir reads 6.8% against 2.1% at a
-  top memory (`runs/top_second_signoff.rst`). Timing, clocks, drc and
-  routing of the top had not reported; the flow's own extraction and the
+  top memory (`runs/top_second_signoff.rst`). Clocks, drc and routing of
+  the top had not reported; the flow's own extraction and the
   flat checks on the same layout are met.
 
 The figures below come from the runs in `runs/runs.rst`, rows 16 to 19, made
@@ -50,6 +51,7 @@ The targets and the measured results are compared in this table.
 | Partition IR drop | 0.3% | 0.291% | partition sign-off |
 | Partition power at the workload | none | 133.1 mW | partition sign-off |
 | Top setup / hold after routing | slack >= 0 | +25.9 ps / +5.9 ps, extracted | route stage |
+| Top setup / hold, sign-off | slack >= 0 | +143.8 ps (SS) / +17.8 ps (FF) in func, 111 of 111 items | top sign-off |
 | Top shift-mode hold after the repair stage | slack >= 0 | -50.1 ps before, +10.2 ps after | eco stage |
 | Router markers | 0 | partition 0, top 0 | route stages |
 | Scan chains | 32, within 2% | 32 of 2,349 to 2,351 flops, 66 lockup latches; shift simulation passes on both final netlists | `make census`, `make check-gatesim` |
