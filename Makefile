@@ -148,7 +148,10 @@ $(PART)/final.stamp: $(PART)/route.odb FORCE
 $(PART)/final.odb: $(PART)/final.stamp
 	$(call run_layout,sbu_part,flow/final.tcl,final.log,$(PART_LAYOUT_ENV))
 
-$(PART)/final.def $(PART)/sbu_part.v $(PART)/sbu_part_scan_chains.txt: $(PART)/final.odb
+# The final stage writes these beside its database. The empty recipe makes
+# make read their dates again once the stage has run, so the GDS and the
+# picture follow a rebuilt database.
+$(PART)/final.def $(PART)/sbu_part.v $(PART)/sbu_part_scan_chains.txt: $(PART)/final.odb ;
 
 # The fake memories have no layout, so their cells stay empty in the GDS.
 $(PART)/sbu_part.gds: $(PART)/final.def flow/gds_merge.py
@@ -300,7 +303,7 @@ $(TOP)/final.stamp: $(TOP)/eco.odb FORCE
 $(TOP)/final.odb: $(TOP)/final.stamp
 	$(call run_layout,sbu,flow/final.tcl,final.log,$(TOP_SCAN_ENV) ROUTED_STAGE=eco)
 
-$(TOP)/final.def $(TOP)/sbu.v $(TOP)/sbu_scan_chains.txt: $(TOP)/final.odb
+$(TOP)/final.def $(TOP)/sbu.v $(TOP)/sbu_scan_chains.txt: $(TOP)/final.odb ;
 
 # The partitions' cells come from their own stream, the memories stay empty.
 $(TOP)/sbu.gds: $(TOP)/final.def $(PART)/sbu_part.gds flow/gds_merge.py
