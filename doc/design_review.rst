@@ -122,8 +122,8 @@ The findings R1 to R10 are listed below.
        utilization, not 63%.
      - moderate
      - First outline of 120 um by 272 um per partition and a die of 516 um by
-       369 um, set again from the synthesized netlist (125.7 um by 293.8 um
-       and 539.6 um by 386.6 um at LANES = 4).
+       369 um, set again from the synthesized netlist (129.6 um by 285.12 um
+       and 555.12 um by 395.28 um at LANES = 4).
      - The floorplan check of utilization at placement, run 5 of the Table of
        runs
 

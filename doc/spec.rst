@@ -581,8 +581,8 @@ LANES = 4 are given in the table below.
 ==========  =============  =============
 Level       Planned (um)   LANES = 4 (um)
 ==========  =============  =============
-sbu_part    120 x 272      125.7 x 293.8
-sbu         516 x 369      539.6 x 386.6
+sbu_part    120 x 272      129.6 x 285.12
+sbu         516 x 369      555.12 x 395.28
 ==========  =============  =============
 
 The derivation below is that of the plan.
@@ -647,12 +647,27 @@ Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
 The partition grid uses M2 rails and M5 and M6 straps, with its supply pins on
 M6. The top adds M7 straps over the partitions and M8 and M9 straps. The grid is
 fed from bumps in a 50 um array over the whole outline, VDD and VSS in a
-checkerboard, so each rail has one bump per 5,000 um2, about 38 bumps per rail
-over the die. Each bump is fed as its pad footprint on the M9 straps, not as a
-point.
+checkerboard, so each rail has one bump per 5,000 um2, 44 bumps per rail
+(11 by 8) over the die. Each bump is fed as its pad footprint on the M9 straps
+of its net, not as a point.
+
+M8 and M9 carry no signals, and they spread each bump's current over its
+5,000 um2 as a sheet. Their straps are 2 um wide, the rules' largest width,
+with one strap of each rail every 6.25 um, so each rail covers 32% of each
+layer. The sheet then reads about 0.4 ohm / 0.32 = 1.25 ohm a square for each
+rail. With straps of 1.6 um every 25 um (6.4% of each layer, about 6.3 ohm a
+square), a bump's 21 to 27 mA at workload power (strip and partitions) drops
+5 to 6% across the sheet alone, by the estimate for a bump in a uniformly
+loaded sheet, I Rs / (2 pi) (ln(R / r0) - 1/2) with R = 40 um and r0 = 5 um;
+the top's ir check read 6.8% on that grid. The straps' pitch divides the bump
+pitch by 8, so every bump column stands on the same pair of straps and each
+footprint covers two straps of its own net.
 
 Each memory has its own M5 straps, 1.08 um apart over the SRAMs and 0.72 um
-over the register files, which are fed at the middle of their M4 bars. The
+over the partition's register files, which are fed at the middle of their M4
+bars. The top's eight memories, its register file too, have straps 1.08 um
+apart; without straps of their own they were fed only by the core's M5
+straps, 5.4 um apart. The
 memory grids' halo (1.62 um) is narrower than the rows' cut (2.16 um), so the
 core straps also feed the rail of the row beside each memory.
 

@@ -34,7 +34,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # cuts are spread to the pitches that pass.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch "$m8_m9_cut_pitch $m8_m9_cut_pitch"
 
 # ----------------------------------------------------------------------------
 # Partitions
@@ -62,9 +62,14 @@ foreach inst [$block getInsts] {
 # Memories
 # ----------------------------------------------------------------------------
 
+# The macros' supply pins are M4 bars. Their own dense M5 straps take each
+# memory's current up to the core's M6 straps, which cross it.
 define_pdn_grid -name memories -voltage_domains CORE -macro -default \
-    -orient {R0 R180 MX MY} -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+    -orient {R0 R180 MX MY} -halo "$memory_grid_halo $memory_grid_halo $memory_grid_halo $memory_grid_halo"
+add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $memory_m5_strap_pitch -offset 0.300
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 

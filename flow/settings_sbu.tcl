@@ -60,12 +60,25 @@ set m6_strap_pitch         5.4
 set m7_strap_width         0.544
 set m7_strap_spacing       0.256
 set m7_strap_pitch         10.8
-set m8_strap_width         1.6
-set m8_strap_spacing       1.0
-set m8_strap_pitch         25.0
-set m9_strap_width         1.6
-set m9_strap_spacing       1.0
-set m9_strap_pitch         25.0
+# M8 and M9 carry no signals. Each rail's bumps serve 5,000 um2, so the two
+# layers spread each bump's current as a sheet: straps of the rules' 2 um
+# maximum width at 6.25 um per rail cover 32% of each layer for each rail.
+# At 25 um they covered 6.4%, and the sheet alone took about 6% of drop
+# at workload power.
+set m8_strap_width         2.0
+set m8_strap_spacing       1.125
+set m8_strap_pitch         6.25
+set m9_strap_width         2.0
+set m9_strap_spacing       1.125
+set m9_strap_pitch         6.25
+# Cuts between the wide straps at three times the 0.114 um pitch of the
+# earlier grid, so each 2 um crossing holds 36 cuts rather than 289
+set m8_m9_cut_pitch        0.342
+# Memories: their own M5 straps take the current from the M4 bars up to
+# M6. The memory grid's halo is narrower than the rows' cut, so the core
+# straps still cross the rail at each row's end beside a memory.
+set memory_m5_strap_pitch  1.08
+set memory_grid_halo       1.62
 # Bumps: 50 um array over the outline, fed over their pad footprint
 set bump_pitch             50.0
 set bump_pad               16.0
@@ -135,6 +148,10 @@ set route_overflow_max     300
 # again, so a round that leaves more markers or any open is taken back.
 set route_repair_rounds    3
 set route_repair_nets_max  200
+# A round that is taken back hands the next one the short nets (at most
+# 8 um of half perimeter) within 1 um of the markers that remain.
+set route_repair_margin    1.0
+set route_repair_span      8.0
 set filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------------
