@@ -37,8 +37,23 @@ def main():
         sys.exit(f"gds_merge.py: no cell {args.top} in {args.def_file}")
 
     # Cells from the LEF abstracts are emptied and filled from the GDS files.
+    # A via that the DEF defines under a name that a GDS file also holds (a
+    # hardened block's own vias) takes the level's name first, since reading
+    # the file merges cells of one name, and a via of another shape would be
+    # drawn into the block.
+    held = set()
+    for path in args.gds:
+        names = kdb.Layout()
+        names.read(path)
+        held.update(cell.name for cell in names.each_cell())
     for cell in layout.each_cell():
-        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        if cell.cell_index() == top.cell_index():
+            continue
+        if cell.name.startswith("VIA_"):
+            if cell.name in held:
+                print(f"gds_merge.py: via {cell.name} of the DEF is renamed {args.top}_{cell.name}")
+                cell.name = f"{args.top}_{cell.name}"
+        else:
             cell.clear()
     for path in args.gds:
         layout.read(path)
