@@ -34,4 +34,5 @@ Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   D
 18   sbu_part  sign-off    4       21.1        n/a        8.6       n/a        1     79,737        partition_third_signoff.rst
 19   sbu       sign-off    4       143.8       n/a        17.8      n/a        n/a   71,694        top_second_signoff.rst
 20   sbu       route       4       19.6        0.0        10.4      3 edges    0     106,265       top_grid_ir.rst
+21   sbu       sign-off    4       34.3        n/a        10.8      n/a        5     71,541        top_third_signoff.rst
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================

@@ -19,41 +19,53 @@ the strip that holds the top's memories and logic. The routed partition is
 ## Status
 
 The design is **not signed off**. Both levels route with no router marker,
-are extracted and streamed to GDS, and have had a whole `signoff run` on the
-layout of commit `30c0f8a`.
+are extracted and streamed to GDS, and each has had a whole `signoff run`:
+the partition on the layout of commit `30c0f8a` (run 18), the top on the
+layout of commit `e8ed02f` with the GDS of `67d12d8` (run 21).
 
 - The partition ends in SIGNOFF FAIL with 25 checks passed
   (`runs/partition_third_signoff.rst`). Its lvs and drc items failed
   because the run was started while make was still streaming its GDS. On
   the finished GDS, lvs passes and drc is OPEN with one V0.M1.AUX.3 marker
   of the router, which `signoff/pending` lists.
-- The top's whole run had not ended when this landed. Of the checks that
-  reported, equiv, rtl, gatesim (22 of 22), lvs, bench, coverage, mutants,
-  power, grid, parasitics, electrical, corners and slack (111 of 111, every
-  mode and corner) pass; crossings failed on a configuration entry that has
-  since been corrected and not rerun, and ir reads 6.8% against 2.1% at a
-  top memory (`runs/top_second_signoff.rst`). Clocks, drc and routing of
-  the top had not reported; the flow's own extraction and the
-  flat checks on the same layout are met.
+- The top ends in SIGNOFF FAIL with 25 checks passed
+  (`runs/top_third_signoff.rst`): lvs, crossings, slack (111 of 111,
+  worst setup +34.3 ps and hold +10.8 ps over every mode and corner),
+  clocks, sdc, constrained, exceptions, electrical, grid and the rest pass.
+  drc fails on one M3.S.6 and four V0.M1.AUX.3 markers in the top's own
+  wiring; routing fails on 5,416 line-end keep-outs on M5, two at each
+  partition pin, where the top's wire ends on the pin's top edge against
+  the view's obstruction for the partition's own wire; levels fails since
+  the partition's GDS was streamed again (same shapes) after its own run.
+- The top's ir item passed at 1.26% (VDD) and 1.49% (VSS), but that run
+  gave the partitions no power: the partition's sign-off report names the
+  hash of the partition GDS it judged, and the GDS merge fix of `67d12d8`
+  wrote the partition's GDS again (the same shapes, by klayout's
+  LayoutDiff, in a new stream). With the partitions' 133 mW each, the same
+  top layout read 1.98% and 1.88% in `signoff run --only ir`
+  (`runs/top_grid_ir.rst`), under the 2.1% limit. The partition needs a
+  whole run on its current GDS for the two to meet again.
 
-The figures below come from the runs in `runs/runs.rst`, rows 16 to 19, made
-on commit `30c0f8a` (layout) and `411d38b` (sign-off configuration).
+The figures below come from the runs in `runs/runs.rst`: the partition's
+from rows 16 and 18 (commit `30c0f8a`), the top's from rows 20 and 21
+(commits `e8ed02f` and `67d12d8`); the own checks ran on the same layouts.
 
 The targets and the measured results are compared in this table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Partition size (planned 70,000) | sign-off size check | 79,737 cells at synthesis | partition sign-off |
-| Top size (planned 30,000) | sign-off size check | 71,694 cells at synthesis | top synthesis |
-| SLVT share | at most 25% of cells | 13.3% partition, 14.3% top (final netlists) | `make census` |
+| Top size (planned 30,000) | sign-off size check | 71,541 cells at synthesis | top sign-off |
+| SLVT share | at most 25% of cells | 13.3% partition, 11.7% top (final netlists) | `make census` |
 | Partition setup / hold, sign-off | slack >= 0 | +21.1 ps / +8.6 ps, every mode and corner | partition sign-off |
 | Partition clock latency / skew | 370 ps / 50 ps shares | 298 ps / 33.2 ps | partition sign-off |
 | Partition IR drop | 0.3% | 0.291% | partition sign-off |
 | Partition power at the workload | none | 133.1 mW | partition sign-off |
-| Top setup / hold after routing | slack >= 0 | +25.9 ps / +5.9 ps, extracted | route stage |
-| Top setup / hold, sign-off | slack >= 0 | +143.8 ps (SS) / +17.8 ps (FF) in func, 111 of 111 items | top sign-off |
-| Top shift-mode hold after the repair stage | slack >= 0 | -50.1 ps before, +10.2 ps after | eco stage |
+| Top setup / hold after routing | slack >= 0 | +19.6 ps / +10.4 ps, extracted | route stage |
+| Top setup / hold, sign-off | slack >= 0 | +181.3 ps (SS) / +18.0 ps (FF) in func; worst over every mode and corner +34.3 / +10.8 ps; 111 of 111 items | top sign-off |
+| Top shift-mode hold after the repair stage | slack >= 0 | -45.2 ps before, +11.1 ps after | eco stage |
 | Router markers | 0 | partition 0, top 0 | route stages |
+| Sign-off drc (sampled windows) | no marker | partition 1 V0.M1.AUX.3; top 1 M3.S.6 and 4 V0.M1.AUX.3 (open) | sign-off drc |
 | Scan chains | 32, within 2% | 32 of 2,349 to 2,351 flops, 66 lockup latches; shift simulation passes on both final netlists | `make census`, `make check-gatesim` |
 | BIST on the final netlist | clean passes, each fault named | 50 of 50 runs (2 clean, 1 fault in each of 48 macros) | `make check-bist-netlist` |
 | No unknown control output after reset | all known | 13 of 13 outputs known (four-state run) | `make check-xprop` |
@@ -62,9 +74,9 @@ The targets and the measured results are compared in this table.
 | Mutants | 85% of 30, 70% of 20 | partition 29 of 30; top passes | sign-off mutants |
 | Coverage | 90% lines and branches | 100% in the partition; top passes | sign-off coverage |
 | Gate-level runs | all pass | partition 22 of 22, top 22 of 22 | sign-off gatesim |
-| Top IR drop | 2.1% | 6.83% (open) | top sign-off |
+| Top IR drop | 2.1% | 1.98% VDD, 1.88% VSS with the partitions' power (`--only ir`); the whole run read 1.26% / 1.49% without it | top sign-off |
 | Flat timing over both levels, all five modes | slack >= 0 | SS setup +12.9 ps, FF hold +8.5 ps; shift and capture met | own check, flow's SPEFs |
-| Flat clock over both levels | 650 ps insertion, 120 ps skew | 597.6 ps max, 71.3 ps skew at SS | own check |
+| Flat clock over both levels | 650 ps insertion, 120 ps skew | 590.0 ps max, 71.7 ps skew at SS | own check |
 
 LANES is 4. Trial synthesis gave 114,040 partition cells at LANES = 8 and
 79,841 at LANES = 4 (`runs/flow_first_synthesis.rst`), and LANES is set to
@@ -92,15 +104,19 @@ The freeze fixes these outlines:
 | Level | Outline | Notes |
 |---|---|---|
 | `sbu_part` | 129.600 x 285.120 um | core 63.0% used, pins on the south edge three tracks apart |
-| `sbu` | 555.120 x 395.280 um (1.40:1) | strip 108 um tall, channels 10.8 um, bumps 11 x 7 at 50 um |
+| `sbu` | 555.120 x 395.280 um (1.40:1) | strip 108 um tall, channels 10.8 um, bumps 11 x 8 at 50 um |
 
 ## Open
 
 What is open is listed in `signoff/pending`, each with its figure. The main
 items are these:
 
-- The top's IR drop of 6.8% at its memories, whose grid has no straps of
-  its own, and the top checks that had not reported.
+- The top's drc: one M3.S.6 and four V0.M1.AUX.3 markers on the sampled
+  windows, in the top's own wiring.
+- The top's routing check: 5,416 M5 line-end keep-outs at the partition
+  pins.
+- A whole partition run on its current GDS, so that the top's ir item
+  counts the partitions' power again.
 - One V0.M1.AUX.3 marker in the partition: the router lays an M1 wire across
   the arm of a cell's pin over its V0 cut.
 - The locked goal of 0.45 coordinates per cycle, written for 8 lanes.
