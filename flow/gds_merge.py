@@ -78,7 +78,11 @@ def main():
 
     if errors:
         sys.exit(f"gds_merge.py: {errors} errors, no GDS written")
-    merged.write(args.out)
+    # No dates in the stream, so that the same layout gives the same bytes:
+    # the sign-off names each block's GDS by its hash.
+    save = kdb.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    merged.write(args.out, save)
     print(f"gds_merge.py: wrote {args.out} with {merged.cells()} cells")
 
 
