@@ -170,12 +170,17 @@ final-part: $(PART)/sbu_part.gds $(PART)/sbu_part.v $(PART)/sbu_part_scan_chains
 PART_VIEWS := $(PART)/sbu_part.lef $(PART)/sbu_part_slow.lib $(PART)/sbu_part_fast.lib \
     $(PART)/sbu_part_typ.lib
 VIEW_ENV = $(PART_LAYOUT_ENV) SBU_VIEW_SDC=1
-# The layers on which the top routes in the partitions' pin band
+# The layers whose shapes the view keeps exact in the partitions' pin band,
+# and those of them that it closes over the whole band, since the top reaches
+# the M5 pins from outside the partition
 ABSTRACT_DETAIL_LAYERS := M1 M2 M3 M4 M5
+ABSTRACT_CLOSED_LAYERS := M1 M2 M3 M4
+ABSTRACT_BAND := $(shell awk '$$2 == "abstract_edge_detail" {print $$3}' flow/settings_sbu_part.tcl)
 
 $(PART)/abstract.stamp: $(PART)/final.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< $(PART)/route.spef flow/abstract.tcl flow/trim_abstract.py \
-	  flow/settings_sbu_part.tcl $(LAYOUT_COMMON) $(PART_SDC_FILES)
+	  flow/settings_sbu_part.tcl $(LAYOUT_COMMON) $(PART_SDC_FILES) \
+	  -- "$(ABSTRACT_DETAIL_LAYERS) / $(ABSTRACT_CLOSED_LAYERS)"
 
 # Each corner's view comes from a session of its own, because a session with
 # several corners gives every view the slow clock-to-output.
@@ -186,7 +191,8 @@ $(PART)/sbu_part.lef: $(PART)/abstract.stamp
 	$(call run_layout,sbu_part,flow/abstract.tcl,abstract_typ.log,\
 	  $(VIEW_ENV) VIEW_CORNER=typ CELL_LIBS="$(TYP_CELL_LIBS)")
 	$(PYTHON) flow/trim_abstract.py $(PART)/sbu_part_detail.lef --coarse $(PART)/sbu_part_coarse.lef \
-	  --detail-layers $(ABSTRACT_DETAIL_LAYERS) --out $@
+	  --detail-layers $(ABSTRACT_DETAIL_LAYERS) --closed-layers $(ABSTRACT_CLOSED_LAYERS) \
+	  --band $(ABSTRACT_BAND) --out $@
 
 $(filter %.lib,$(PART_VIEWS)): $(PART)/sbu_part.lef
 

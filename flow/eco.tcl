@@ -30,7 +30,12 @@ set_dont_use $::env(DONT_USE)
 set repaired [file exists $stage_dir/route.spef]
 set drc_file $stage_dir/eco_drc.rpt
 file copy -force $stage_dir/route_drc.rpt $drc_file
-lassign [split $routing_layers -] bottom_layer top_layer
+# The detailed router lays signal wires from M2 up, as the global router
+# does. M1 keeps only the cells' pins, which it reaches through V1: an M1
+# jog across a pin's arm widens the arm over the cell's own V0, which the
+# kit's rules forbid (a V0 must be exactly as wide as its M1) and the
+# technology LEF does not describe.
+lassign [split $signal_layers -] bottom_layer top_layer
 
 if {$repaired} {
     foreach corner [sta::scenes] {

@@ -28,7 +28,12 @@ set_dont_use $::env(DONT_USE)
 # ----------------------------------------------------------------------------
 
 set drc_file $stage_dir/route_drc.rpt
-lassign [split $routing_layers -] bottom_layer top_layer
+# The detailed router lays signal wires from M2 up, as the global router
+# does. M1 keeps only the cells' pins, which it reaches through V1: an M1
+# jog across a pin's arm widens the arm over the cell's own V0, which the
+# kit's rules forbid (a V0 must be exactly as wide as its M1) and the
+# technology LEF does not describe.
+lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -verbose 1
 
