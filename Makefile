@@ -176,11 +176,14 @@ VIEW_ENV = $(PART_LAYOUT_ENV) SBU_VIEW_SDC=1
 ABSTRACT_DETAIL_LAYERS := M1 M2 M3 M4 M5
 ABSTRACT_CLOSED_LAYERS := M1 M2 M3 M4
 ABSTRACT_BAND := $(shell awk '$$2 == "abstract_edge_detail" {print $$3}' flow/settings_sbu_part.tcl)
+# The M5 line-end keep-out of the technology LEF (LEF58_EOLKEEPOUT): 0.048 um
+# along the wire and 0.02425 um beside it, on the 1 nm grid
+ABSTRACT_END_KEEPOUT := 0.048 0.025
 
 $(PART)/abstract.stamp: $(PART)/final.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< $(PART)/route.spef flow/abstract.tcl flow/trim_abstract.py \
 	  flow/settings_sbu_part.tcl $(LAYOUT_COMMON) $(PART_SDC_FILES) \
-	  -- "$(ABSTRACT_DETAIL_LAYERS) / $(ABSTRACT_CLOSED_LAYERS)"
+	  -- "$(ABSTRACT_DETAIL_LAYERS) / $(ABSTRACT_CLOSED_LAYERS) / $(ABSTRACT_END_KEEPOUT)"
 
 # Each corner's view comes from a session of its own, because a session with
 # several corners gives every view the slow clock-to-output.
@@ -192,7 +195,7 @@ $(PART)/sbu_part.lef: $(PART)/abstract.stamp
 	  $(VIEW_ENV) VIEW_CORNER=typ CELL_LIBS="$(TYP_CELL_LIBS)")
 	$(PYTHON) flow/trim_abstract.py $(PART)/sbu_part_detail.lef --coarse $(PART)/sbu_part_coarse.lef \
 	  --detail-layers $(ABSTRACT_DETAIL_LAYERS) --closed-layers $(ABSTRACT_CLOSED_LAYERS) \
-	  --band $(ABSTRACT_BAND) --out $@
+	  --band $(ABSTRACT_BAND) --end-keepout $(ABSTRACT_END_KEEPOUT) --out $@
 
 $(filter %.lib,$(PART_VIEWS)): $(PART)/sbu_part.lef
 

@@ -51,6 +51,25 @@ def owner(rect, pins):
     return None
 
 
+# The rectangle less a box, as up to four rectangles
+def subtract(rect, box):
+    layer, x0, y0, x1, y1 = rect
+    bx0, by0, bx1, by1 = box
+    if bx0 >= x1 or bx1 <= x0 or by0 >= y1 or by1 <= y0:
+        return [rect]
+    parts = []
+    if y0 < by0:
+        parts.append((layer, x0, y0, x1, by0))
+    if y1 > by1:
+        parts.append((layer, x0, by1, x1, y1))
+    low, high = max(y0, by0), min(y1, by1)
+    if x0 < bx0:
+        parts.append((layer, x0, low, bx0, high))
+    if x1 > bx1:
+        parts.append((layer, bx1, low, x1, high))
+    return parts
+
+
 def obstructions(text, path):
     start = text.find("\n  OBS\n")
     if start < 0:
@@ -78,6 +97,8 @@ def main():
                         help="detail layers closed over the whole edge band")
     parser.add_argument("--band", type=float, required=True,
                         help="depth of the edge band with exact shapes, um")
+    parser.add_argument("--end-keepout", nargs=2, type=float, metavar=("FORWARD", "SIDE"), required=True,
+                        help="line-end keep-out of the pins' layer, along the wire and beside it, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -119,6 +140,25 @@ def main():
         grown[index] = (layer, x0, y0, x1, max(y1, rect[4]))
     joined = len(rects) - len(kept)
 
+    # Where a pin now ends, its net's metal either ends too, at a line end
+    # that the partition's own layout keeps clear of other metal for the
+    # layer's line-end keep-out, or runs on under an obstruction that merges
+    # it with its neighbours, with no other net nearer than the spacing. In
+    # both cases the keep-out box around the pin's end holds no metal of
+    # another net, and what the abstract closes there is a filled gap or the
+    # pin's own wire. It is taken out, or the top's wire, which joins the
+    # pin's net, would seem to end against it.
+    forward, side = args.end_keepout
+    opened = 0
+    for layer, x0, y0, x1, y1 in grown:
+        for box in ((x0 - side, y1 - forward, x1 + side, y1 + forward),):
+            cut = []
+            for rect in kept:
+                parts = subtract(rect, box) if rect[0] == layer else [rect]
+                opened += parts != [rect]
+                cut += parts
+            kept = cut
+
     out = ["", "  OBS"]
     layer = None
     for rect in sorted(kept, key=lambda r: r[0]):
@@ -136,7 +176,7 @@ def main():
     open(args.out, "w").write(head + "\n".join(out) + text[end:])
     longer = sum(new != shape for shape, new in zip(pins, grown))
     print(f"trim_abstract.py: {len(kept)} obstructions, {joined} joined to {longer} of {len(pins)} pin shapes, "
-          f"{len(args.closed_layers)} layers closed over {args.band:g} um")
+          f"{len(args.closed_layers)} layers closed over {args.band:g} um, {opened} cut clear of pin ends")
 
 
 if __name__ == "__main__":
