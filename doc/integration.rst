@@ -211,6 +211,6 @@ timing of the macro paths in these views is an estimate.
 The outline is 555.12 um by 395.28 um at LANES = 4. Inputs enter on the west edge and results
 leave on the east edge. AXI4-Lite, TAP, scan and reset pins are on the south
 edge, and the clock pin is at the southwest corner. The unit routes signals on
-M1 to M7 and leaves M8 and M9 to power, which is fed from bumps at 50 um pitch
+M2 to M7, reaches the cells' pins on M1 through V1, and leaves M8 and M9 to power, which is fed from bumps at 50 um pitch
 over the whole outline with VDD and VSS in a checkerboard. The floorplan and its
 derivation are in the Specification, section 6.

@@ -21,10 +21,10 @@ sbu_part,core_area_um2,36060.4
 sbu_part,die_area_um2,36951.6
 sbu_part,excepted_endpoints,0
 sbu_part,exceptions,6
-sbu_part,hold_slack_ns,0.008587
+sbu_part,hold_slack_ns,0.007237
 sbu_part,period_ns,0.833
-sbu_part,power_mw,133.07
-sbu_part,setup_slack_ns,0.021092
+sbu_part,power_mw,133.152
+sbu_part,setup_slack_ns,0.021335
 sbu_part,synth_cells,79737
 sbu_part,timed_endpoints,128607
-sbu_part,wire_length_um,623081
+sbu_part,wire_length_um,624449
