@@ -649,8 +649,9 @@ pins through V1, because an M1 wire across a pin's arm would widen the arm
 over the cell's own V0 contact, which the kit's rules forbid. The top reaches
 each partition pin on M5 from outside the partition. The partition's view
 closes M1 to M4 over the 2.16 um band along its south edge, carries each
-pin's own M5 wire above the pin as part of the pin, and keeps the M5
-line-end keep-out around each pin's end free.
+pin's own M5 wire above the pin, as the partition's routed DEF gives it, as
+part of the pin, and keeps the M5 line-end keep-out around each pin's end
+free of obstruction where no other net's metal lies.
 The partition grid uses M2 rails and M5 and M6 straps, with its supply pins on
 M6. The top adds M7 straps over the partitions and M8 and M9 straps. The grid is
 fed from bumps in a 50 um array over the whole outline, VDD and VSS in a

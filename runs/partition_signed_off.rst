@@ -70,13 +70,27 @@ partition's database, netlist or GDS.
 ===========
 
 The top's routing check had failed on 5,416 M5 line-end keep-outs at the
-partition pins. The view now carries each pin's own wire above the pin as
-pin shape (677 of 678 pins), closes M1 to M4 over the 2.16 um edge band,
-and keeps the M5 line-end keep-out box around each pin's end free of the
-abstract's closure (396 rectangles cut). A first top routing check with
-the stubs alone read 16 keep-outs, at two pins of each partition whose stub
-ends where the abstract merges the pin's wire with its neighbours; the
-keep-out box came from those.
+partition pins: the top's wire, joined to the pin, ended at the pin's top
+edge against the view's obstruction for the partition's own wire above the
+pin. The view was changed three times, each judged at the top:
+
+- Pin stubs taken from the abstract (7f91ffc): each pin took the abstract's
+  rectangle of its own width above it. The top's routing check read 16
+  keep-outs, at two pins of each partition whose rectangle ended where the
+  abstract merges the pin's wire with its neighbours.
+- The keep-out box around each pin's end cleared of the abstract's closure
+  (703d4fe): the top's routing check passed, but the top's lvs then found
+  36 shorts between pairs of partition pins. The abstract merges wires that
+  follow one another on a track, so bc_data[127]'s stub ran on to 2.16 um,
+  over bc_data[211]'s wire from 1.012 um.
+- Pin stubs from the routed DEF (85d3c55): each pin runs on only along its
+  own net's metal, wires and via enclosures read from the partition's DEF,
+  up to the 2.16 um band; obstructions beside the pin and within the M5
+  line-end keep-out around its end are cleared, except where the DEF has
+  another net's metal. 677 of 678 pins run on (test_mode has no wire inside the
+  partition), and M1 to M4 are closed over the band.
+
+None of this touches the partition's database, netlist or GDS.
 
 4. Not covered
 ==============

@@ -35,4 +35,8 @@ Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   D
 19   sbu       sign-off    4       143.8       n/a        17.8      n/a        n/a   71,694        top_second_signoff.rst
 20   sbu       route       4       19.6        0.0        10.4      3 edges    0     106,265       top_grid_ir.rst
 21   sbu       sign-off    4       34.3        n/a        10.8      n/a        5     71,541        top_third_signoff.rst
+22   sbu_part  route       4       15.3        0.0        8.0       14 edges   0     95,019        partition_signed_off.rst
+23   sbu_part  sign-off    4       21.3        n/a        7.2       n/a        0     79,737        partition_signed_off.rst
+24   sbu       route       4       18.0        0.0        10.8      2 edges    0     105,830       top_fourth_signoff.rst
+25   sbu       sign-off    4       21.6        n/a        10.1      n/a        0     71,541        top_fourth_signoff.rst
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================

@@ -18,37 +18,34 @@ the strip that holds the top's memories and logic. The routed partition is
 
 ## Status
 
-The design is **not signed off**. Both levels route with no router marker,
-are extracted and streamed to GDS, and each has had a whole `signoff run`:
-the partition on the layout of commit `30c0f8a` (run 18), the top on the
-layout of commit `e8ed02f` with the GDS of `67d12d8` (run 21).
+The partition `sbu_part` is **signed off**: its whole `signoff run` on the
+layout of commit `7f91ffc` ended in SIGNOFF PASS with 27 checks passed
+(run 23, `runs/partition_signed_off.rst`); a second draw of its drc windows
+(`--seed 2`) found no marker either. The top level `sbu` is **not signed
+off**: its whole run on the layout of commit `85d3c55` ended in
+SIGNOFF FAIL with 27 checks passed, routing failed and goals open (run 25,
+`runs/top_fourth_signoff.rst`).
 
-- The partition ends in SIGNOFF FAIL with 25 checks passed
-  (`runs/partition_third_signoff.rst`). Its lvs and drc items failed
-  because the run was started while make was still streaming its GDS. On
-  the finished GDS, lvs passes and drc is OPEN with one V0.M1.AUX.3 marker
-  of the router, which `signoff/pending` lists.
-- The top ends in SIGNOFF FAIL with 25 checks passed
-  (`runs/top_third_signoff.rst`): lvs, crossings, slack (111 of 111,
-  worst setup +34.3 ps and hold +10.8 ps over every mode and corner),
-  clocks, sdc, constrained, exceptions, electrical, grid and the rest pass.
-  drc fails on one M3.S.6 and four V0.M1.AUX.3 markers in the top's own
-  wiring; routing fails on 5,416 line-end keep-outs on M5, two at each
-  partition pin, where the top's wire ends on the pin's top edge against
-  the view's obstruction for the partition's own wire; levels fails since
-  the partition's GDS was streamed again (same shapes) after its own run.
-- The top's ir item passed at 1.26% (VDD) and 1.49% (VSS), but that run
-  gave the partitions no power: the partition's sign-off report names the
-  hash of the partition GDS it judged, and the GDS merge fix of `67d12d8`
-  wrote the partition's GDS again (the same shapes, by klayout's
-  LayoutDiff, in a new stream). With the partitions' 133 mW each, the same
-  top layout read 1.98% and 1.88% in `signoff run --only ir`
-  (`runs/top_grid_ir.rst`), under the 2.1% limit. The partition needs a
-  whole run on its current GDS for the two to meet again.
+- The routing check reads 68 M5 line-end keep-outs at 23 partition pin
+  ends, where the partition's view puts back other nets' metal inside the
+  keep-out box that it clears around each pin's end (listed in
+  `signoff/pending`). The view of commit `703d4fe`, which put nothing back,
+  passed these rules, but its pin stubs, taken from the abstract, ran over
+  other nets' wires and failed lvs.
 
-The figures below come from the runs in `runs/runs.rst`: the partition's
-from rows 16 and 18 (commit `30c0f8a`), the top's from rows 20 and 21
-(commits `e8ed02f` and `67d12d8`); the own checks ran on the same layouts.
+- The locked goal `bench_coord_rate` of 0.45 coordinates per cycle is 90%
+  of the peak at 8 lanes. LANES is 4 (see below), whose 90% is 0.225, and
+  0.2417 is measured. The item stays open in `signoff/pending` with that
+  reason; it needs a decision at the level of the locked limits.
+- The top's lvs, drc (448 of 2,240 windows), levels (the partition's PASS
+  on the same GDS and RTL), ir with each partition's 133.2 mW, slack over
+  every mode and corner and the other checks pass.
+
+Both levels route with no router marker and no M1 wire, are extracted and
+streamed to GDS, and a clean rebuild in a fresh clone gave byte-identical
+partition and top GDS files. The figures below come from runs 22 to 25 of
+`runs/runs.rst` (layout commits `7f91ffc` for the partition and `85d3c55`
+for the top); the own checks ran on the same layouts.
 
 The targets and the measured results are compared in this table.
 
@@ -56,16 +53,16 @@ The targets and the measured results are compared in this table.
 |---|---|---|---|
 | Partition size (planned 70,000) | sign-off size check | 79,737 cells at synthesis | partition sign-off |
 | Top size (planned 30,000) | sign-off size check | 71,541 cells at synthesis | top sign-off |
-| SLVT share | at most 25% of cells | 13.3% partition, 11.7% top (final netlists) | `make census` |
-| Partition setup / hold, sign-off | slack >= 0 | +21.1 ps / +8.6 ps, every mode and corner | partition sign-off |
-| Partition clock latency / skew | 370 ps / 50 ps shares | 298 ps / 33.2 ps | partition sign-off |
-| Partition IR drop | 0.3% | 0.291% | partition sign-off |
-| Partition power at the workload | none | 133.1 mW | partition sign-off |
-| Top setup / hold after routing | slack >= 0 | +19.6 ps / +10.4 ps, extracted | route stage |
-| Top setup / hold, sign-off | slack >= 0 | +181.3 ps (SS) / +18.0 ps (FF) in func; worst over every mode and corner +34.3 / +10.8 ps; 111 of 111 items | top sign-off |
-| Top shift-mode hold after the repair stage | slack >= 0 | -45.2 ps before, +11.1 ps after | eco stage |
-| Router markers | 0 | partition 0, top 0 | route stages |
-| Sign-off drc (sampled windows) | no marker | partition 1 V0.M1.AUX.3; top 1 M3.S.6 and 4 V0.M1.AUX.3 (open) | sign-off drc |
+| SLVT share | at most 25% of cells | 13.3% partition, 13.7% top (final netlists) | `make census` |
+| Partition setup / hold, sign-off | slack >= 0 | +21.3 ps / +7.2 ps, every mode and corner | partition sign-off |
+| Partition clock latency / skew | 370 ps / 50 ps shares | 300.9 ps / 38.3 ps | partition sign-off |
+| Partition IR drop | 0.3% | 0.292% | partition sign-off |
+| Partition power at the workload | none | 133.2 mW | partition sign-off |
+| Top setup / hold after routing | slack >= 0 | +18.0 ps / +10.8 ps, extracted | route stage |
+| Top setup / hold, sign-off | slack >= 0 | +21.6 ps (SS) / +10.1 ps (FF), worst over every mode and corner; 111 of 111 items | top sign-off |
+| Top shift-mode hold after the repair stage | slack >= 0 | -48.2 ps before, +11.1 ps after | eco stage |
+| Router markers | 0 | partition 0, top 0; no M1 wire at either level | route stages |
+| Sign-off drc (sampled windows) | no marker | partition none on 76 of 377 windows (two draws); top none on 448 of 2,240 | sign-off drc |
 | Scan chains | 32, within 2% | 32 of 2,349 to 2,351 flops, 66 lockup latches; shift simulation passes on both final netlists | `make census`, `make check-gatesim` |
 | BIST on the final netlist | clean passes, each fault named | 50 of 50 runs (2 clean, 1 fault in each of 48 macros) | `make check-bist-netlist` |
 | No unknown control output after reset | all known | 13 of 13 outputs known (four-state run) | `make check-xprop` |
@@ -74,9 +71,9 @@ The targets and the measured results are compared in this table.
 | Mutants | 85% of 30, 70% of 20 | partition 29 of 30; top passes | sign-off mutants |
 | Coverage | 90% lines and branches | 100% in the partition; top passes | sign-off coverage |
 | Gate-level runs | all pass | partition 22 of 22, top 22 of 22 | sign-off gatesim |
-| Top IR drop | 2.1% | 1.98% VDD, 1.88% VSS with the partitions' power (`--only ir`); the whole run read 1.26% / 1.49% without it | top sign-off |
-| Flat timing over both levels, all five modes | slack >= 0 | SS setup +12.9 ps, FF hold +8.5 ps; shift and capture met | own check, flow's SPEFs |
-| Flat clock over both levels | 650 ps insertion, 120 ps skew | 590.0 ps max, 71.7 ps skew at SS | own check |
+| Top IR drop | 2.1% | 1.982% VDD, 1.885% VSS, with each partition's 133.2 mW | top sign-off |
+| Flat timing over both levels, all five modes | slack >= 0 | SS setup +15.3 ps, FF hold +8.0 ps; shift and capture met | own check, flow's SPEFs |
+| Flat clock over both levels | 650 ps insertion, 120 ps skew | 599.6 ps max, 81.9 ps skew at SS | own check |
 
 LANES is 4. Trial synthesis gave 114,040 partition cells at LANES = 8 and
 79,841 at LANES = 4 (`runs/flow_first_synthesis.rst`), and LANES is set to
@@ -108,20 +105,25 @@ The freeze fixes these outlines:
 
 ## Open
 
-What is open is listed in `signoff/pending`, each with its figure. The main
-items are these:
+What is open is listed in `signoff/pending`, each with its figure:
 
-- The top's drc: one M3.S.6 and four V0.M1.AUX.3 markers on the sampled
-  windows, in the top's own wiring.
-- The top's routing check: 5,416 M5 line-end keep-outs at the partition
-  pins.
-- A whole partition run on its current GDS, so that the top's ir item
-  counts the partitions' power again.
-- One V0.M1.AUX.3 marker in the partition: the router lays an M1 wire across
-  the arm of a cell's pin over its V0 cut.
-- The locked goal of 0.45 coordinates per cycle, written for 8 lanes.
+- The top's routing check: 68 M5 line-end keep-outs at 23 partition pin
+  ends (`runs/top_fourth_signoff.rst`). The next step is the partition's
+  view: which of the other nets' metal that it puts back inside the
+  keep-out box the check reads against the pin's end, and why the
+  partition's own check passes the same metal; then the top again, whole.
+- The locked goal of 0.45 coordinates per cycle, written for 8 lanes
+  (0.2417 measured at 4 lanes, 90% of the 4-lane peak is 0.225).
 - Mutants that survive and are argued equivalent at the ports in
-  `runs/bench_mutants.rst`.
+  `runs/bench_mutants.rst` (in the sign-off draws, one in the partition and
+  two at the top), and one
+  top mutant in the BIST engine that the bench catches only through the
+  parity of the planted fault's failing compares, a weakness of the test.
+
+Not covered by any run: the drc windows that the seeds did not draw (the
+partition's deck ran on 76 of 377 windows in each of two draws, the top's
+on 448 of 2,240), and timing through the memories beyond their typical-only
+views.
 
 ## Layout of the repository
 
