@@ -110,7 +110,20 @@ routing rules before that.
   netlist 50 of 50 runs, four-state run 13 of 13 outputs known.
 - check-floorplan and signoff ``--early`` on both final DEFs pass.
 
-4. Not covered
+4. Experiment after the run
+===========================
+
+In a scratch clone (not landed), the view was built again without putting
+other nets' metal back into the cleared boxes, the top was rebuilt (the same
+route figures, +18.0 ps setup, +10.8 ps hold) and put through
+``signoff run --only routing``. 64 of the 68 keep-outs were gone; the four
+that remain lie at bc_data[211]'s end in each partition (1.068 um above the
+south edge, 13 nm east of the pin), where the nearest obstruction left in
+the view starts 25 nm east of the pin. That view leaves out real metal of
+other nets (a neighbour's via pad 32 nm beyond a pin's end), so it is not
+the fix as it stands; lvs and drc were not run on it.
+
+5. Not covered
 ==============
 
 - drc ran on 448 of the 2,240 windows of the seed's draw; the other windows

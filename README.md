@@ -109,9 +109,11 @@ What is open is listed in `signoff/pending`, each with its figure:
 
 - The top's routing check: 68 M5 line-end keep-outs at 23 partition pin
   ends (`runs/top_fourth_signoff.rst`). The next step is the partition's
-  view: which of the other nets' metal that it puts back inside the
-  keep-out box the check reads against the pin's end, and why the
-  partition's own check passes the same metal; then the top again, whole.
+  view: without the other nets' metal put back inside the keep-out boxes,
+  a scratch build read 4 keep-outs, all at bc_data[211]'s end (section 4
+  of that record), but that view leaves out real metal; why the
+  partition's own check passes the same metal at the same wire ends is the
+  question to answer. Then the top again, whole.
 - The locked goal of 0.45 coordinates per cycle, written for 8 lanes
   (0.2417 measured at 4 lanes, 90% of the 4-lane peak is 0.225).
 - Mutants that survive and are argued equivalent at the ports in
