@@ -88,7 +88,13 @@ macro_mw.fakeram7_64x256   = 3.0
 macro_mw.fakeregfile_64x64 = 1.0
 macro_mw.fakeram_256x64    = 1.0
 
-# Sustained workload: 90% of the peak of 0.5 coordinates per cycle at 8 lanes
+# Sustained workload: 90% of the lane count's peak. LANES = 4 was set from
+# the first cell count, so the peak is 0.25 coordinates per cycle.
 [[goal]]
 figure = "bench_coord_rate"
-min    = 0.45
+min    = 0.225
+
+# Outline fixed at RTL freeze: 555.12 x 395.28 um, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max    = 219428

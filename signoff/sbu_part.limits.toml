@@ -35,3 +35,8 @@ uncertainty_ns = [0.008, 0.025]
 macro_mw.fakeram_256x128   = 3.0
 macro_mw.fakeram7_64x256   = 3.0
 macro_mw.fakeregfile_64x64 = 1.0
+
+# Outline fixed at RTL freeze: 129.6 x 285.12 um, 63% of the core used
+[[goal]]
+figure = "die_area_um2"
+max    = 36952
