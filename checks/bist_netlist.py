@@ -19,15 +19,35 @@ for part in range(4):
 SHAPES.update({40: (256, 128), 41: (256, 128), 42: (64, 64), 43: (256, 64),
                44: (64, 256), 45: (64, 256), 46: (64, 256), 47: (64, 256)})
 
+CELLS = {(256, 128): "fakeram_256x128", (64, 256): "fakeram7_64x256",
+         (64, 64): "fakeregfile_64x64", (256, 64): "fakeram_256x64"}
+LEVEL_CELLS = {"in a partition": ("fakeram_256x128", "fakeram7_64x256", "fakeregfile_64x64"),
+               "at the top": ("fakeram_256x128", "fakeram7_64x256", "fakeregfile_64x64", "fakeram_256x64")}
+
+# Run window on tile_ready, in clk cycles
+START_LIMIT = 12
+LENGTH_RANGE = (21760, 22400)
+AXI_CLOCK = 32
+
 FAULT_ARG = re.compile(r"^\+fault=(\d+),(\d+),(\d+)(?:,([01]))?$")
 FAULT_SEEN = re.compile(r": macro (\d+) address (\d+) bit (\d+) stuck at ([01])$")
 STATUS = re.compile(r"^BIST_STATUS (axi|tap) 0x([0-9a-fA-F]{8})$")
 UNIT = re.compile(r"^UNIT_STATUS 0x([0-9a-fA-F]{8})$")
 CYCLES = re.compile(r"^BIST_CYCLES (\d+)$")
+SOURCE = re.compile(r"^BIST_SOURCE (\w+)$")
+AXI_PERIODS = re.compile(r"^AXI_CLOCK (\d+) clk cycles in 16 periods$")
+BEFORE = re.compile(r"^BIST_BEFORE axi 0x([0-9a-fA-F]{8}) tap 0x([0-9a-fA-F]{8}) tile_ready ([01xzXZ])$")
+POLL = re.compile(r"^BIST_POLL ready ([01xzXZ]{3}) unit 0x([0-9a-fA-F]{8}) status 0x([0-9a-fA-F]{8})$")
+WINDOW = re.compile(r"^BIST_WINDOW (?:start (-?\d+) length (\d+)|none)$")
 
 
 class CheckError(Exception):
     pass
+
+
+def macro_name(macro):
+    level = f"partition {macro // 10}" if macro < 40 else "top"
+    return f"{CELLS[SHAPES[macro]]}, {level}"
 
 
 # ----------------------------------------------------------------------------
@@ -63,6 +83,13 @@ def read_runs(path):
     if not runs:
         raise CheckError(f"{path}: no runs")
     return runs
+
+
+def source_of(plusargs):
+    sources = [word.split("=", 1)[1] for word in plusargs.split() if word.startswith("+source=")]
+    if len(sources) > 1 or (sources and sources[0] not in ("axi", "tap")):
+        raise CheckError(f"cannot read the start interface in '{plusargs}'")
+    return sources[0] if sources else "axi"
 
 
 def expectation(plusargs):
@@ -109,9 +136,24 @@ def judge(name, plusargs, log):
     words = {}
     unit = None
     cycles = None
+    source = None
+    periods = None
+    before = None
+    window = None
+    polls = []
     injected = []
     for line in lines:
-        if STATUS.match(line):
+        if SOURCE.match(line):
+            source = SOURCE.match(line).group(1)
+        elif AXI_PERIODS.match(line):
+            periods = int(AXI_PERIODS.match(line).group(1))
+        elif BEFORE.match(line):
+            before = BEFORE.match(line).groups()
+        elif POLL.match(line):
+            polls.append(POLL.match(line).groups())
+        elif WINDOW.match(line):
+            window = WINDOW.match(line).groups()
+        elif STATUS.match(line):
             kind, text = STATUS.match(line).groups()
             words[kind] = int(text, 16)
         elif UNIT.match(line):
@@ -122,6 +164,36 @@ def judge(name, plusargs, log):
             injected.append(tuple(int(value) for value in FAULT_SEEN.search(line).groups()))
     if set(words) != {"axi", "tap"} or unit is None or cycles is None:
         raise CheckError("BIST_STATUS over AXI and TAP, UNIT_STATUS or BIST_CYCLES missing")
+    if None in (source, periods, before, window) or not polls:
+        raise CheckError("BIST_SOURCE, AXI_CLOCK, BIST_BEFORE, BIST_POLL or BIST_WINDOW missing")
+
+    # Start path and clock
+    if source != source_of(plusargs):
+        raise CheckError(f"started over {source}, the run asks for {source_of(plusargs)}")
+    if periods != AXI_CLOCK:
+        raise CheckError(f"axi_clk_out has {periods} clk cycles in 16 periods, expected {AXI_CLOCK}")
+    if int(before[0], 16) or int(before[1], 16) or before[2] != "1":
+        raise CheckError(f"before the start BIST_STATUS reads 0x{before[0]} over AXI and 0x{before[1]} over the "
+                         f"TAP with tile_ready {before[2]}, expected 0, 0 and 1")
+
+    # Run in progress
+    if int(polls[0][2], 16) & 1:
+        raise CheckError("the first poll already finds BIST done")
+    running = [poll for poll in polls if not int(poll[2], 16) & 1]
+    for ready, unit_text, word_text in running:
+        if ready != "000" or not int(unit_text, 16) & 0x4 or int(word_text, 16):
+            raise CheckError(f"a poll during the run finds readies {ready}, STATUS 0x{unit_text} and BIST_STATUS "
+                             f"0x{word_text}, expected 000, bit 2 set and 0")
+    if window[0] is None:
+        raise CheckError("tile_ready did not fall and rise again around the run")
+    start, length = int(window[0]), int(window[1])
+    if not 0 <= start <= START_LIMIT:
+        raise CheckError(f"BIST started {start} clk cycles after the {source} request, expected 0 to {START_LIMIT}")
+    if not LENGTH_RANGE[0] <= length <= LENGTH_RANGE[1]:
+        raise CheckError(f"tile_ready low for {length} clk cycles, expected {LENGTH_RANGE[0]} to {LENGTH_RANGE[1]}")
+    timing = f"started over {source} after {start} cycles, {length} cycles long"
+
+    # Result
     if words["axi"] != words["tap"]:
         raise CheckError(f"BIST_STATUS reads 0x{words['axi']:08x} over AXI and 0x{words['tap']:08x} over the TAP")
     word = words["axi"]
@@ -137,7 +209,7 @@ def judge(name, plusargs, log):
         if status["fail"] or status["macro"] or status["address"]:
             raise CheckError(f"clean memories, but BIST_STATUS 0x{word:08x} reports macro "
                              f"{status['macro']} address {status['address']}")
-        return f"BIST_STATUS 0x{word:08x}, clean memories pass, done within {cycles} cycles"
+        return f"BIST_STATUS 0x{word:08x}, clean memories pass, {timing}"
 
     macro, address = wanted
     if [fault[:2] for fault in injected] != [wanted]:
@@ -147,7 +219,35 @@ def judge(name, plusargs, log):
     if (status["macro"], status["address"]) != wanted:
         raise CheckError(f"expected macro {macro} address {address}, BIST_STATUS 0x{word:08x} reports macro "
                          f"{status['macro']} address {status['address']}")
-    return f"BIST_STATUS 0x{word:08x} names macro {macro} address {address}, done within {cycles} cycles"
+    return f"BIST_STATUS 0x{word:08x} names macro {macro} ({macro_name(macro)}) address {address}, {timing}"
+
+
+# ----------------------------------------------------------------------------
+# Coverage of the passing runs
+# ----------------------------------------------------------------------------
+
+def coverage(passed):
+    """Report lines and problems: a clean run through each start interface,
+    and a corrupted macro of each cell type at each level."""
+    report = []
+    problems = []
+    for source in ("axi", "tap"):
+        names = [name for name, plusargs in passed
+                 if expectation(plusargs) is None and source_of(plusargs) == source]
+        if names:
+            report.append(f"COVER clean start over {source}: {' '.join(names)}")
+        else:
+            problems.append(f"coverage: no passing run starts BIST over {source} on clean memories")
+    corrupted = [expectation(plusargs)[0] for _, plusargs in passed if expectation(plusargs) is not None]
+    for level, cells in LEVEL_CELLS.items():
+        for cell in cells:
+            macros = sorted({macro for macro in corrupted
+                             if CELLS[SHAPES[macro]] == cell and (macro >= 40) == (level == "at the top")})
+            if macros:
+                report.append(f"COVER corrupted {cell} {level}: macros {' '.join(map(str, macros))}")
+            else:
+                problems.append(f"coverage: no passing run corrupts a {cell} {level}")
+    return report, problems
 
 
 # ----------------------------------------------------------------------------
@@ -159,6 +259,8 @@ def main():
     parser.add_argument("--list", action="store_true", help="print the standard run list and stop")
     parser.add_argument("--runs", help="run list, one 'NAME PLUSARGS' a line")
     parser.add_argument("--logs", help="folder with NAME.log for every run")
+    parser.add_argument("--coverage", action="store_true",
+                        help="also require both start interfaces and every cell type at each level")
     arguments = parser.parse_args()
 
     if arguments.list:
@@ -167,7 +269,7 @@ def main():
         return 0
 
     problems = []
-    passed = 0
+    passed = []
     try:
         if not arguments.runs or not arguments.logs:
             raise CheckError("--runs and --logs are required")
@@ -176,15 +278,22 @@ def main():
             try:
                 verdict = judge(name, plusargs, os.path.join(arguments.logs, f"{name}.log"))
                 print(f"PASS {name}: {verdict}")
-                passed += 1
+                passed.append((name, plusargs))
             except (CheckError, OSError) as error:
                 problems.append(f"{name}: {error}")
+        failed = len(problems)
+        if arguments.coverage:
+            report, gaps = coverage(passed)
+            for line in report:
+                print(line)
+            problems += gaps
     except (CheckError, OSError) as error:
+        failed = len(problems) + 1
         problems.append(str(error))
 
     for problem in problems:
         print(f"FAIL {problem}")
-    print(f"BIST NETLIST {'FAIL' if problems else 'PASS'}: {passed} of {passed + len(problems)} runs pass")
+    print(f"BIST NETLIST {'FAIL' if problems else 'PASS'}: {len(passed)} of {len(passed) + failed} runs pass")
     return 1 if problems else 0
 
 

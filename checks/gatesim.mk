@@ -9,12 +9,13 @@ TOP_NETLIST  ?= $(BUILD)/sbu/sbu.v
 TOP_CHAINS   ?= $(BUILD)/sbu/sbu_scan_chains.txt
 
 .PHONY: check-gatesim check-gatesim-cases check-scan-shift-part check-scan-shift-top check-bist-netlist \
-    check-xprop check-scan-shift-part-case check-scan-shift-top-case check-bist-netlist-case check-xprop-case
+    check-xprop check-scan-shift-part-case check-scan-shift-top-case check-bist-netlist-case check-xprop-case \
+    check-bist-netlist-ready-case check-bist-netlist-log-case
 
 check-gatesim: check-scan-shift-part check-scan-shift-top check-bist-netlist check-xprop
 
 check-gatesim-cases: check-scan-shift-part-case check-scan-shift-top-case check-bist-netlist-case \
-    check-xprop-case
+    check-bist-netlist-ready-case check-bist-netlist-log-case check-xprop-case
 
 # ----------------------------------------------------------------------------
 # Cell and macro models
@@ -130,7 +131,12 @@ check-scan-shift-top-case: $(TOP_NETLIST) $(TOP_CHAINS) $(PART_NETLIST) $(PART_C
 BIST_DIR      := $(GATESIM)/bist
 BIST_CASE     := tests/cases/bist_netlist_fail_flag_tied
 BIST_CASE_DIR := $(GATESIM)/bist_case
+READY_CASE    := tests/cases/bist_netlist_ready_tied
+READY_DIR     := $(GATESIM)/bist_ready_case
+LOG_CASE      := tests/cases/bist_netlist_bad_logs
+LOG_CASE_DIR  := $(GATESIM)/bist_log_case
 BIST_TB       := tb/gate/tap_driver.sv tb/gate/bist_tb.sv
+BIST_JUDGE    = $(PYTHON) checks/bist_netlist.py
 
 # $(call bist_sims,FILELIST,RUNS,DIR): one run a line of RUNS, 'NAME PLUSARGS'
 define bist_sims
@@ -141,11 +147,21 @@ define bist_sims
 	done < $(2)
 endef
 
+# $(call bist_case,COMMAND,REPORT,CASE): the checker must fail with every line of the case's text
+define bist_case
+	@if $(1) > $(2); then cat $(2); echo "$(3): the check passed a bad input"; exit 1; fi
+	@cat $(2)
+	@while read -r pattern; do \
+	  grep -qE -e "$$pattern" $(2) || { echo "$(3): '$$pattern' not found"; exit 1; }; \
+	done < $(3)/expect.txt
+	@echo "$(3): the check failed as expected"
+endef
+
 check-bist-netlist: $(TOP_NETLIST) $(PART_NETLIST) $(GATESIM)/cells.f
 	$(call gate_files,$(BIST_DIR)/files.f,$(TOP_NETLIST) $(PART_NETLIST) $(BIST_TB))
-	$(PYTHON) checks/bist_netlist.py --list > $(BIST_DIR)/runs.txt
+	$(BIST_JUDGE) --list > $(BIST_DIR)/runs.txt
 	$(call bist_sims,$(BIST_DIR)/files.f,$(BIST_DIR)/runs.txt,$(BIST_DIR))
-	$(call judge,$(PYTHON) checks/bist_netlist.py --runs $(BIST_DIR)/runs.txt --logs $(BIST_DIR),$(BIST_DIR)/check.log)
+	$(call judge,$(BIST_JUDGE) --coverage --runs $(BIST_DIR)/runs.txt --logs $(BIST_DIR),$(BIST_DIR)/check.log)
 
 # The partitions' fail flag is tied low in a copy of their netlist, so a
 # corrupted partition macro goes unreported.
@@ -155,7 +171,25 @@ check-bist-netlist-case: $(TOP_NETLIST) $(PART_NETLIST) $(GATESIM)/cells.f
 	  --out $(BIST_CASE_DIR)/sbu_part.v
 	$(call gate_files,$(BIST_CASE_DIR)/files.f,$(TOP_NETLIST) $(BIST_CASE_DIR)/sbu_part.v $(BIST_TB))
 	$(call bist_sims,$(BIST_CASE_DIR)/files.f,$(BIST_CASE)/runs.txt,$(BIST_CASE_DIR))
-	$(call judge_case,$(PYTHON) checks/bist_netlist.py --runs $(BIST_CASE)/runs.txt --logs $(BIST_CASE_DIR),$(BIST_CASE_DIR)/check.log,$(BIST_CASE))
+	$(call judge_case,$(BIST_JUDGE) --runs $(BIST_CASE)/runs.txt --logs $(BIST_CASE_DIR),$(BIST_CASE_DIR)/check.log,$(BIST_CASE))
+
+# tile_ready is tied high in a copy of the top netlist, so the unit would
+# take tiles while BIST runs.
+check-bist-netlist-ready-case: $(TOP_NETLIST) $(PART_NETLIST) $(GATESIM)/cells.f
+	mkdir -p $(READY_DIR)
+	$(PYTHON) checks/bist_netlist_case.py --netlist $(TOP_NETLIST) --edit $(READY_CASE)/edit.txt \
+	  --out $(READY_DIR)/sbu.v
+	$(call gate_files,$(READY_DIR)/files.f,$(READY_DIR)/sbu.v $(PART_NETLIST) $(BIST_TB))
+	$(call bist_sims,$(READY_DIR)/files.f,$(READY_CASE)/runs.txt,$(READY_DIR))
+	$(call bist_case,$(BIST_JUDGE) --runs $(READY_CASE)/runs.txt --logs $(READY_DIR),$(READY_DIR)/check.log,$(READY_CASE))
+
+# Copies of the logs of check-bist-netlist, each with one defect, and a run
+# list without two of its runs. Run check-bist-netlist first.
+check-bist-netlist-log-case:
+	rm -rf $(LOG_CASE_DIR)
+	$(PYTHON) checks/bist_netlist_case.py --runs $(BIST_DIR)/runs.txt --logs $(BIST_DIR) \
+	  --edit $(LOG_CASE)/edit.txt --out $(LOG_CASE_DIR)
+	$(call bist_case,$(BIST_JUDGE) --coverage --runs $(LOG_CASE_DIR)/runs.txt --logs $(LOG_CASE_DIR),$(LOG_CASE_DIR)/check.log,$(LOG_CASE))
 
 # ----------------------------------------------------------------------------
 # Four-state run after minimum-length resets

@@ -281,7 +281,76 @@ BIST must pass clean memories and must report a corrupted one by macro and
 address, on the RTL and on the final netlist. The testbench therefore corrupts
 one macro of each type in a partition and at the top, seven cases in all:
 fakeram_256x128, fakeram7_64x256 and fakeregfile_64x64 in a partition, and
-those three and fakeram_256x64 at the top. Each run checks that BIST_STATUS
-names exactly that global macro and address. Only stuck-at faults are injected,
+those three and fakeram_256x64 at the top. After the run each reads the
+whole BIST_STATUS word over AXI4-Lite and through the TAP, and both must equal
+done and fail set with exactly that global macro and address and every
+reserved bit 0. Only stuck-at faults are injected,
 so the other fault classes of section 5 rest on the properties of the
 algorithm, not on simulation.
+
+7 BIST on the final netlist
+===========================
+
+``make check-bist-netlist`` simulates the final top netlist with the final
+partition netlist, in four states at zero delay with the macro models of
+section 6, one run at a time. Every run starts BIST once and reads the result.
+The 50 runs are listed below.
+
+==========  =============================  ==========================================================
+Run         Start                          Memories
+==========  =============================  ==========================================================
+clean_axi   BIST_CTRL over AXI4-Lite       Clean
+clean_tap   BIST_START instruction         Clean
+macro_M     AXI for even M, TAP for odd M  One stuck bit in macro M (0 to 47), at address 0, the last
+                                           address or an inner one, stuck at 0 or 1
+==========  =============================  ==========================================================
+
+The macro runs therefore corrupt every macro of section 3.2, which includes
+each cell type at each level. The bench resets the core twice, the second time
+with the AXI side already out of reset, so that no BIST flag is left at X. It
+then starts BIST and polls BIST_STATUS on the interface that started it, and
+finally reads the result over both interfaces. A run passes only if every
+condition below holds.
+
+================  ==============================================================================
+Item              Condition
+================  ==============================================================================
+Simulation        Exit status 0 on the last line of the log, no bench error
+axi_clk_out       32 clk cycles in 16 periods
+Before the start  BIST_STATUS reads 0 over AXI and over the TAP, and tile_ready is 1
+Start             tile_ready falls 0 to 12 clk cycles after the request
+During the run    The first poll is not done. Every poll that is not done finds row_ready,
+                  tile_ready and coord_ready at 0, STATUS bit 2 at 1 and BIST_STATUS at 0
+Run length        tile_ready stays low for 21,760 to 22,400 clk cycles
+Result            The same BIST_STATUS over AXI and the TAP, done set, reserved bits 0, and STATUS
+                  bit 2 clear afterwards
+Clean run         fail, macro and address 0, and no model reports a fault
+Macro run         fail set, and macro and address equal to the planted fault, which exactly one
+                  model reports
+================  ==============================================================================
+
+The AXI request counts from the clk cycle in which the bench sees the write
+accepted, and the TAP request from the falling edge of tck in Update-IR. The
+lower bound of the run length is the top engine's 21,760 cycles (section 3.4),
+and the upper one allows 640 cycles of element pipeline. The check then
+requires, among the passing runs, a clean run started over each interface and
+a corrupted macro of each cell type at each level, three types in a partition
+and four at the top. Its report gives each run's verdict with the macro's
+number, cell type and level and the address that BIST_STATUS names.
+
+The check is seen to fail on the bad inputs listed below. A case passes only
+if the check fails with every line of its ``expect.txt``.
+
+=================================  ======================================  ==============================
+Target                             Bad input                               Failure
+=================================  ======================================  ==============================
+``check-bist-netlist-case``        Partition bist_fail tied low            A partition macro unreported
+``check-bist-netlist-ready-case``  Top tile_ready tied high                 A stream ready while BIST runs
+``check-bist-netlist-log-case``    Copies of the check's logs, one defect  Each condition above, and both
+                                   each, and clean_tap and macro_43 left   coverage items
+                                   out of the run list
+=================================  ======================================  ==============================
+
+Scan shift through every chain of the same netlists is checked by
+``check-scan-shift-part`` and ``check-scan-shift-top``, and ``check-gatesim``
+runs these with the BIST check and the four-state run.

@@ -24,6 +24,9 @@ module bist_tb;
   logic         clk;
   logic         rst_n;
   logic         axi_rst_n;
+  logic         row_ready;
+  logic         tile_ready;
+  logic         coord_ready;
   logic         axi_clk_out;
   logic [7:0]   axi_awaddr;
   logic         axi_awvalid;
@@ -52,13 +55,13 @@ module bist_tb;
     .rst_n       (rst_n),
     .axi_rst_n   (axi_rst_n),
     .row_valid   (1'b0),
-    .row_ready   (),
+    .row_ready   (row_ready),
     .row_data    (256'd0),
     .tile_valid  (1'b0),
-    .tile_ready  (),
+    .tile_ready  (tile_ready),
     .tile_data   (256'd0),
     .coord_valid (1'b0),
-    .coord_ready (),
+    .coord_ready (coord_ready),
     .coord_data  (64'd0),
     .res_valid   (),
     .res_ready   (1'b1),
@@ -118,6 +121,27 @@ module bist_tb;
     clk_count++;
   end
 
+  // ==========================================================================
+  // Run window on tile_ready
+  // ==========================================================================
+
+  // tile_ready is high while the unit waits for its first tile and low while
+  // BIST runs, so its low stretch after the request gives the start and the
+  // length of the run.
+  bit     watching   = 1'b0;
+  longint ready_fall = -1;
+  longint ready_rise = -1;
+
+  always @(negedge clk) begin
+    if (watching) begin
+      if (ready_fall < 0 && tile_ready !== 1'b1) begin
+        ready_fall = clk_count;
+      end else if (ready_fall >= 0 && ready_rise < 0 && tile_ready === 1'b1) begin
+        ready_rise = clk_count;
+      end
+    end
+  end
+
   task automatic error(input string message);
     $display("BIST_ERROR %s", message);
     $fatal(1, "bist_tb: %s", message);
@@ -126,6 +150,8 @@ module bist_tb;
   // ==========================================================================
   // AXI4-Lite master
   // ==========================================================================
+
+  longint write_taken = -1;
 
   // Requests change at falling edges of axi_clk_out. The ready outputs are
   // registers, so a ready seen at a falling edge takes the request at the
@@ -145,6 +171,7 @@ module bist_tb;
         error($sformatf("write to %02h never accepted", address));
       end
     end
+    write_taken = clk_count;
     @(negedge axi_clk_out);
     axi_awvalid = 1'b0;
     axi_wvalid  = 1'b0;
@@ -207,7 +234,12 @@ module bist_tb;
   logic [31:0] tap_word;
   logic [31:0] unit_status;
   logic [1:0]  response;
+  logic [31:0] axi_before;
+  logic [31:0] tap_before;
+  logic [2:0]  readies;
   longint      started;
+  longint      axi_edge;
+  longint      request;
 
   initial begin
     if (!$value$plusargs("source=%s", source)) begin
@@ -243,18 +275,43 @@ module bist_tb;
     #0.2 rst_n = 1'b1;
     repeat (16) @(posedge clk);
 
+    // AXI clock against the core clock
+    @(posedge axi_clk_out);
+    axi_edge = clk_count;
+    repeat (16) @(posedge axi_clk_out);
+    $display("AXI_CLOCK %0d clk cycles in 16 periods", clk_count - axi_edge);
+
+    // State before the start
+    axi_status(REG_BIST_STATUS, axi_before);
+    tap_status(tap_before);
+    @(negedge clk);
+    $display("BIST_BEFORE axi 0x%08h tap 0x%08h tile_ready %b", axi_before, tap_before, tile_ready);
+
     // Start
+    // The AXI request counts from the clk cycle in which the bench sees the
+    // write accepted, the TAP request from the falling tck edge in Update-IR,
+    // the ninth of load_ir.
     $display("BIST_SOURCE %s", source);
+    watching = 1'b1;
     if (source == "axi") begin
       axi_write(REG_BIST_CTRL, 32'h1, response);
+      request = write_taken;
       if (response !== 2'b00) begin
         error($sformatf("BIST_CTRL write: response %b", response));
       end
     end else begin
-      u_tap.load_ir(IR_BIST_START);
+      fork
+        u_tap.load_ir(IR_BIST_START);
+        begin
+          repeat (9) @(negedge tck);
+          request = clk_count;
+        end
+      join
     end
 
     // Poll on the same interface
+    // STATUS is read first, so a word that is not yet done was preceded by a
+    // read that must show the run.
     started = clk_count;
     status = '0;
     while (status[0] !== 1'b1) begin
@@ -262,13 +319,27 @@ module bist_tb;
       if (clk_count - started > RUN_LIMIT) begin
         error($sformatf("BIST not done after %0d cycles", clk_count - started));
       end
+      @(negedge clk);
+      readies = {row_ready, tile_ready, coord_ready};
+      axi_status(REG_STATUS, unit_status);
       if (source == "axi") begin
         axi_status(REG_BIST_STATUS, status);
       end else begin
         tap_status(status);
       end
+      $display("BIST_POLL ready %b unit 0x%08h status 0x%08h", readies, unit_status, status);
     end
     $display("BIST_CYCLES %0d", clk_count - started);
+
+    // Run window
+    while (ready_rise < 0 && clk_count - started <= RUN_LIMIT) begin
+      @(posedge clk);
+    end
+    if (ready_fall < 0 || ready_rise < 0) begin
+      $display("BIST_WINDOW none");
+    end else begin
+      $display("BIST_WINDOW start %0d length %0d", ready_fall - request, ready_rise - ready_fall);
+    end
 
     // Result on both interfaces
     // Two TAP captures after done are exact, because the word no longer changes.
