@@ -21,9 +21,12 @@ define eq_need
 	@for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done
 endef
 
-.PHONY: eqcheck eqcheck-part eqcheck-top eqcheck-case eqcheck-part-case eqcheck-top-case
+.PHONY: eqcheck eqcheck-part eqcheck-top eqcheck-case eqcheck-part-case eqcheck-top-case check-equivalence
 
 eqcheck: eqcheck-part eqcheck-top
+
+# The name by which the rest of the project asks for the proof
+check-equivalence: eqcheck
 
 # ----------------------------------------------------------------------------
 # Reference, job and run
