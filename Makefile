@@ -401,3 +401,5 @@ FORCE:
 include checks/gatesim.mk
 include checks/timing.mk
 include checks/census.mk
+include checks/signoff.mk
+include tools/views.mk

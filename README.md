@@ -173,5 +173,6 @@ on.
 | `make check-flat-timing check-clock` | flat timing and clock tree over both levels |
 | `signoff run signoff/sbu_part.toml` | sign-off of the partition |
 | `signoff run signoff/sbu.toml` | sign-off of the top level |
+| `make signoff` | both levels to GDS, the whole sign-off of each, then every own check above and the bump check, with a table of results in `build/signoff/summary.txt`. It exits 0 only on SIGNOFF PASS at both levels with every check passed |
 
 `build/` is the work folder of every step; it is never committed.
