@@ -171,6 +171,7 @@ on.
 | `make census` | SLVT share, utilization and scan chain lengths |
 | `make check-gatesim` | scan shift, BIST and four-state runs on the final netlists |
 | `make check-flat-timing check-clock` | flat timing and clock tree over both levels |
+| `make views` | hand-off views of both levels in `build/views/`, with a manifest and a readback of the top as a chip reads it |
 | `signoff run signoff/sbu_part.toml` | sign-off of the partition |
 | `signoff run signoff/sbu.toml` | sign-off of the top level |
 | `make signoff` | both levels to GDS, the whole sign-off of each, then every own check above and the bump check, with a table of results in `build/signoff/summary.txt`. It exits 0 only on SIGNOFF PASS at both levels with every check passed |
