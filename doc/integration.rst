@@ -146,25 +146,85 @@ change at a clk edge and must have settled 333 ps after it (375 ps for
 res_ready). The result outputs change no earlier than a clk edge and have
 settled 458 ps after it (833 - 375).
 
-7 TAP
-=====
+7 Test access
+=============
 
-The TAP follows IEEE 1149.1, and its instructions are listed in the Test and
-Register Map, section 2. tdo is driven 0 outside the shift states rather than
-left floating, because the unit has no tri-state output. Several TAPs on one
-scan path therefore need the chip's own TAP selection or an external
-multiplexer.
+7.1 TAP
+-------
 
-BIST can be run from the TAP. Load BIST_START. Each Update-IR with this code
-sends one pulse of one tck period to the BIST engine, which starts a run on the
-pulse's rising edge, so a TAP reset never looks like a request. Then load
-BIST_STATUS and repeat Capture-DR and Shift-DR until done
-is 1. BIST_STATUS is captured from the clk domain without a synchronizer, so a
-capture in the cycle in which the run ends may mix old and new bits. Take the
-result from two captures in a row that both show done = 1.
+The TAP follows IEEE 1149.1 and has the instructions below. Their codes, data
+registers and lengths are given in the Interface document, sections
+"Instructions" and "Data registers".
 
-8 Scan hand-off
-===============
+===========  ==============================================================
+Instruction  Use
+===========  ==============================================================
+IDCODE       Reads the identification code, current after a TAP reset
+SCAN         Sets test_mode for a scan session (section 8)
+BIST_START   Requests a BIST run at each Update-IR
+BIST_STATUS  Reads the BIST result word
+BYPASS       Selects the one-bit bypass register, as every unlisted code
+===========  ==============================================================
+
+tdo is driven 0 outside Shift-IR and Shift-DR rather than left floating,
+because the unit has no tri-state output. The unit's TAP can be daisy-chained
+with others, tdo to the next tdi, but its tdo must not share a wire with
+another output. The TAP has no boundary-scan register.
+
+7.2 Scan chains
+---------------
+
+The 32 chains run from scan_in[c] to scan_out[c] on the south edge. In the
+final netlist each holds 2,349 to 2,351 scan flops, and none inverts. Chain c
+starts and ends in the top and passes through segment c mod 8 of partition
+c / 8 (u_part0 to u_part3), with a lockup latch on the way in and on the way
+out. Chains 20 and 21 have one more lockup latch where they pass between the
+clk and axi_clk branches. The order of every chain is given in the scan chain
+definitions of each level.
+
+At the chip the 32 pairs can be wired to the chip's scan channels or to its
+compression logic. Because the units are identical, chain c of one unit can
+also be joined to chain c of the next, and the joined chains stay balanced.
+Such a join needs a lockup latch between the units. scan_out[c] comes from a
+flop on the rising edge of clk and scan_in[c] feeds one, and the clock trees
+of two units are balanced separately. The scan pins are timed at half the scan
+clock period (Interface, section "Port budgets").
+
+7.3 BIST sequence
+-----------------
+
+BIST needs no stream traffic. It can be run at any point after step 4 of the
+power-up sequence (section 4). A run discards all work in flight, so the
+streams should be idle when it starts. A run over AXI4-Lite takes these steps:
+
+#. Write 1 to BIST_CTRL and wait for the write response.
+#. Read BIST_STATUS until done is 1, about 18 us later.
+
+A run through the TAP takes these steps:
+
+#. Load BIST_START. Its Update-IR requests the run.
+#. Load BIST_STATUS, and repeat Capture-DR and a 32-bit Shift-DR until done
+   is 1.
+#. Capture and shift once more, and take that word as the result.
+
+The last capture is needed because the TAP samples the word without a
+synchronizer (Interface, section "BIST"). After the run the unit waits for a
+first tile, as after a core reset. BIST_STATUS keeps the result until the next
+run or core reset.
+
+7.4 Reading a failure
+---------------------
+
+A BIST_STATUS word with fail = 1 names one failing macro by its number and the
+first failing word address in that macro (Interface, section "BIST_STATUS").
+The Interface document, section "Macro numbers", maps each number to its
+instance in the final netlist. For example, the word 0x0031_2E03 reports macro
+46, which is ``u_dq_acc.u_bank2.u_ram`` at the top, at address 49. Only the
+lowest failing number is reported, so a run gives no information on other
+failing macros.
+
+8 Scan mode
+===========
 
 Scan mode is entered by loading the SCAN instruction through the TAP, which sets
 test_mode while SCAN is the current instruction. Leave the TAP in
@@ -174,36 +234,141 @@ test_mode = 1 the divider and the reset synchronizers are bypassed, and all
 scanned registers run on clk.
 
 Shift and capture run at 10 ns on the clk pin. scan_en is 1 in shift and 0 in
-capture, and it is also the test enable of the clock gates. There are 32
-chains from scan_in[c] to scan_out[c]. The macros are not in the chains. The
-chain order and lengths are given in the scan chain definitions of each level,
-which the layout flow writes after stitching. The architecture of the chains is
-in the Test and Register Map, section 4.
+capture, and it is also the test enable of the clock gates. The macros are not
+in the chains.
 
 Scan mode ends when another instruction is loaded or trst_n is asserted.
+test_mode switches axi_clk between the divided clock and clk through a mux
+that does not suppress glitches, and the flops hold scan data afterwards. Apply
+rst_n and axi_rst_n after scan mode, before any functional use or BIST run.
 
 9 Hand-off views
 ================
 
-The views below are handed over for the top and for the partition. Each one
-must be built by make from a clean checkout.
+9.1 Views
+---------
 
-======================  ============================================================================
-View                    Content
-======================  ============================================================================
-GDS                     Layout of sbu with the partitions merged, and of sbu_part
-LEF                     Abstract of sbu for the chip and of sbu_part for the top
-Liberty                 Timing views of sbu and sbu_part at SS and FF
-Netlist                 Final routed netlist of each level
-SPEF                    Extracted parasitics of each level at SS and FF
-SDC                     sbu_func, sbu_bist, sbu_tap, sbu_shift and sbu_capture for the top
-SDC                     sbu_part_func, sbu_part_bist, sbu_part_shift and sbu_part_capture
-Scan chain definitions  Chain order, scan-in and scan-out of each level
-Register map            BIST and TAP registers (Test and Register Map) and AXI registers (Interface)
-======================  ============================================================================
+``make views`` collects the views of both levels from the final layout
+databases into ``build/views/sbu`` and ``build/views/sbu_part``. It never
+starts the layout flow, and it stops on any input that is missing. The views
+of each level are listed below, where LEVEL stands for sbu or sbu_part.
+
+=======================  ===================================  ==========  ============================================================
+View                     File                                 Scope       Content
+=======================  ===================================  ==========  ============================================================
+GDS                      ``LEVEL.gds``                        layout      The stream that sign-off reads, with the cells merged in. The top holds the partition's own stream, and the memories stay empty
+LEF                      ``LEVEL.lef``                        layout      Abstract with signal pins, VDD and VSS pins, and obstructions
+Liberty                  ``LEVEL_slow.lib``                   SS          Port timing of the routed level with its own clock tree
+Liberty                  ``LEVEL_fast.lib``                   FF          As above
+Liberty                  ``LEVEL_typ.lib``                    TT          As above
+Netlist                  ``LEVEL.v``                          all         Final routed netlist without fill cells
+SPEF                     ``LEVEL.spef``                       SS, FF, TT  Parasitics extracted from the final wires
+SDC                      ``constraints/LEVEL_MODE.sdc``       each mode   Mode files, with the files they source in ``constraints/top`` or ``constraints/part``
+Scan chain definitions   ``LEVEL_scan_chains.txt``            shift       Chain order and ports (section 9.3)
+Manifest                 ``build/views/manifest.txt``         both        Each file with its view, scope, date, size and SHA-256, and the commit that ran make
+=======================  ===================================  ==========  ============================================================
+
+The top's modes are func, bist, tap, shift and capture, and the partition's
+func, bist, shift and capture. ASAP7 has one set of extraction rules, so one
+SPEF serves every corner, as in sign-off. Each Liberty view is written in a
+session of its own corner, from the final database, its SPEF and the layout
+SDC of the level without its driving cell, which the model would otherwise
+count into every arc.
+
+The top's LEF has its signal pins on M4 at the west and east edges and on M5
+at the south edge, and VDD and VSS on the M9 straps where the bumps land.
+Every layer from M1 to M9 is closed by obstructions, except within 2.16 um of
+the edge, where the shapes are exact. Each pin's own wire runs on inwards from
+the pin as an obstruction of the same width, so the chip must reach the pins
+from outside the outline. The partition's LEF is the one that the top's layout
+reads.
+
+The mode files source the sign-off command's SDC helper by its installed path
+(``/opt/signoff/sdc.tcl``), which provides ``at_mean_arrival``. The helper is
+not among the views, so a chip flow without that command must define the
+procedure itself.
 
 The macros are the ASAP7 platform's fake SRAMs with typical-only views, so the
 timing of the macro paths in these views is an estimate.
+
+9.2 Timing the top in a chip
+----------------------------
+
+The top's Liberty holds the clock tree inside its arcs, while the port budgets
+of the SDC count from the mean clock arrival at the unit's registers. At the
+chip, the registers on the other side of each port must therefore be clocked
+at that arrival, which is what the matched insertion on the spine provides.
+The arrivals written with the views are given in this table.
+
+=======  ===========  ===========  ===========
+Clock    SS (ps)      TT (ps)      FF (ps)
+=======  ===========  ===========  ===========
+clk      504.2        382.1        311.6
+axi_clk  735.3        537.2        425.3
+tck      27.5         21.6         18.2
+=======  ===========  ===========  ===========
+
+The divider is inside the model, which times the AXI registers from its clk
+pin. The AXI4-Lite paths must get two clk cycles at the chip, as a multicycle
+path of 2 between clk and the AXI master's clock. The model has no arc from
+clk to axi_clk_out, so the chip cannot time the forwarded clock from the
+Liberty alone. The mean arrival at the AXI registers stands in for it.
+
+9.3 Scan chain definition format
+--------------------------------
+
+The scan chain definitions are plain text, one file a level, derived from the
+chains that the layout flow traces and checked against the final netlists.
+Each scan flop's clock and scan enable are traced back through buffers,
+inverters, clock gates and the clock mux to a port of the level, and the
+file is not written if a name, cell or trace does not agree. Lines starting
+with # are comments. The file starts with the lines below.
+
+============  ============================================
+Keyword       Value
+============  ============================================
+format        ``sbu-scan 1``
+design        Module name of the level
+chains        Number of chains (32 at the top, 8 in the partition)
+scan_enable   Scan enable port
+scan_clock    Scan clock port
+============  ============================================
+
+Each chain follows as a block from ``chain N`` to ``end`` with the fields
+below.
+
+============  ========================================================================
+Field         Value
+============  ========================================================================
+scan_in       Input port of the chain
+scan_out      Output port of the chain
+length        Number of scan flops, without the lockup latches
+lockups       Number of lockup latches
+scan_enable   Scan enable port and the level on it that selects shift
+clock         Port that clocks every element of the chain
+inverting     1 where scan_out gives the inverse of the value shifted in
+cells         Start of the element list, one line an element from scan_in onwards
+============  ========================================================================
+
+Each element line has the columns below.
+
+========  ==========================================================================
+Column    Value
+========  ==========================================================================
+1         Position from scan_in, from 0
+2         ``scan`` for a scan flop, ``lockup`` for a lockup latch
+3         Instance name in the netlist, without the escape. Cells inside a partition are named ``u_partN/NAME``
+4         Cell
+5, 6      Scan input pin and output pin (SI and QN for a flop, D and Q for a latch)
+7         Clock at the cell's pin, ``clk`` or ``!clk`` where an odd number of inverters lies between
+8         1 where the value at the cell's scan input is the inverse of the value at scan_in
+9         The clock mux that the cell's clock passes, ``u_clk_div.u_bypass.u_mux`` on the axi_clk branch, else ``-``
+========  ==========================================================================
+
+The scan flops (SDFH) take SI on the rising edge of their clock while SE is
+1. The lockup latches (DLLx1) are transparent while their clock is low.
+Every scan flop shifts out on QN, so the value inverts at each flop, and
+column 8 tells the value expected at each position.
 
 10 Physical integration
 =======================

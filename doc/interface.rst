@@ -59,8 +59,8 @@ cycle. A sender may raise or drop valid and change data in any cycle, and a beat
 that is not accepted is not taken.
 
 res_valid, once asserted, holds with stable data and sidebands until the beat is
-accepted. A core reset and a BIST start are the only exceptions (sections 7.2
-and 8).
+accepted. A core reset and a BIST start are the only exceptions (sections 8
+and 9.5).
 
 row_ready, tile_ready and coord_ready are 0 and res_valid is 0 while the core
 reset is asserted and while BIST runs. After the core reset is released they
@@ -187,47 +187,168 @@ one cycle, and bvalid follows in the next cycle. No other write is taken until
 the response has been accepted. arready is 1 while no read is pending. After
 a read is taken rvalid follows in the next cycle, and arready stays 0 until
 the read data has been accepted. One write and one read can therefore be
-outstanding, and they proceed independently. axi_wstrb applies per byte to the
-RW registers.
+outstanding, and they proceed independently. A read returns the value that
+the register held at the axi_clk edge that accepted the address.
 
 7.2 Register map
 ----------------
 
-The registers are listed below.
+Every register is 32 bits wide. The registers are listed below, and each one
+is described in the section given.
 
-=======  ===========  ======  ===========  =============================================================
-Address  Name         Access  Reset        Content
-=======  ===========  ======  ===========  =============================================================
-0x00     ID           RO      0x5342_5501  Block identifier
-0x04     SCALE        RW      0x3E00_0000  Score scale, FP32 (reset value 0.125), sampled at each tile start
-0x08     STATUS       RO      0            Bit 0 tile loaded, bit 1 switch in progress, bit 2 BIST running
-0x0C     BIST_CTRL    WO      none         Writing bit 0 = 1 (with axi_wstrb[0]) starts BIST, reads return 0
-0x10     BIST_STATUS  RO      0            BIST result (Test and Register Map, section 3.5)
-0x14     COORDS       RO      0            Coordinates retired since the core reset, wrapping
-0x18     ROWS         RO      0            dQ records sent since the core reset, wrapping
-0x1C     TILES        RO      0            Tiles completed (dK readouts done) since the core reset
-0x20     SCRATCH      RW      0            No function
-=======  ===========  ======  ===========  =============================================================
+=======  ===========  ======  ===========  ===============================  =======
+Address  Name         Access  Reset        Content                          Section
+=======  ===========  ======  ===========  ===============================  =======
+0x00     ID           RO      0x5342_5501  Block identifier                 7.3
+0x04     SCALE        RW      0x3E00_0000  Score scale, FP32                7.4
+0x08     STATUS       RO      0x0000_0000  Tile and BIST state              7.5
+0x0C     BIST_CTRL    WO      none         BIST start, reads 0              7.6
+0x10     BIST_STATUS  RO      0x0000_0000  BIST result                      7.7
+0x14     COORDS       RO      0x0000_0000  Coordinates retired              7.8
+0x18     ROWS         RO      0x0000_0000  dQ records sent                  7.8
+0x1C     TILES        RO      0x0000_0000  Tiles read out                   7.8
+0x20     SCRATCH      RW      0x0000_0000  No function                      7.9
+=======  ===========  ======  ===========  ===============================  =======
 
 Only the nine word addresses above are mapped. A read of an unaligned address
 (axi_araddr[1:0] not 0) or of an address from 0x24 up returns 0 with SLVERR,
 and such a write is ignored with SLVERR. A write to an RO register is ignored
-with OKAY. A coordinate is retired when its row's dQ record has left the result
-stream. STATUS bit 0 is 1 while a tile is loaded and its rows are processed,
-until the last dQ record of the tile has left. Bit 1 is 1 from the tile's last
-slot until the next tile starts, so both bits are 1 while the last rows drain.
-The RO registers show core state and are cleared by the core reset, not by
-axi_rst_n.
+with OKAY. axi_wstrb applies per byte to SCALE and SCRATCH, and BIST_CTRL
+needs axi_wstrb[0].
+
+SCALE and SCRATCH are set to their reset values by axi_rst_n alone. The RO
+registers show core state, so they are cleared by the core reset and not by
+axi_rst_n. A BIST run also clears STATUS bits 0 and 1, BIST_STATUS, COORDS,
+ROWS and TILES (section 9.5).
+
+7.3 ID
+------
+
+ID holds a constant that identifies the block. Its field is listed below.
+
+=====  =====  ===========  =================================================
+Bits   Field  Reset        Content
+=====  =====  ===========  =================================================
+31:0   id     0x5342_5501  Block identifier, never changes
+=====  =====  ===========  =================================================
+
+7.4 SCALE
+---------
+
+SCALE holds the factor by which the query-key dot product is multiplied. Its
+field is listed below.
+
+=====  =====  ===========  =================================================
+Bits   Field  Reset        Content
+=====  =====  ===========  =================================================
+31:0   scale  0x3E00_0000  Score scale, FP32, 0.125 after axi_rst_n
+=====  =====  ===========  =================================================
 
 SCALE is copied into the core when a tile starts and that copy is used for the
 whole tile. A write whose response has been given before the last beat of a
 tile is accepted on the tile stream applies to that tile. A write after the
 tile has started applies from the next tile. Between the two the tile may use
-either value.
+either value. A write during a BIST run applies from the first tile after the
+run.
 
-A BIST start discards all datapath work as a core reset does, and the stream
-readies stay low while BIST runs. When BIST ends the unit waits for a first
-tile again. A start while BIST runs is ignored.
+7.5 STATUS
+----------
+
+STATUS shows the state of the tile sequence and of BIST. Its fields are listed
+below.
+
+=====  ============  =====  ====================================================
+Bits   Field         Reset  Content
+=====  ============  =====  ====================================================
+0      tile_loaded   0      1 from the start of a tile until its last dQ record
+                            has left the result stream
+1      switching     0      1 from the last slot of a tile until the next tile
+                            starts
+2      bist_running  0      1 while a BIST run is in progress
+31:3   reserved      0      0
+=====  ============  =====  ====================================================
+
+A tile starts when all 1,024 of its beats have been taken in, and for every
+tile after the first also when the dK readout of the previous tile has been
+read from the accumulators. Bits 0 and 1 are both 1 while the last rows of a
+tile drain. Bit 1 stays 1 after the last tile of a sequence until another
+tile has arrived. A BIST run holds bits 0 and 1 at 0.
+
+7.6 BIST_CTRL
+-------------
+
+BIST_CTRL starts a BIST run. Its fields are listed below.
+
+=====  ========  =====  ==========================================================
+Bits   Field     Reset  Content
+=====  ========  =====  ==========================================================
+0      start     none   Writing 1 with axi_wstrb[0] = 1 requests a BIST run
+31:1   reserved  none   Ignored
+=====  ========  =====  ==========================================================
+
+A read returns 0. A write with bit 0 at 0 starts nothing, and a write during
+a run is ignored (section 9.5). Every write to BIST_CTRL gets OKAY.
+
+7.7 BIST_STATUS
+---------------
+
+BIST_STATUS holds the result of the last BIST run. The TAP reads the same word
+with its BIST_STATUS instruction (section 9.3). The fields are listed below.
+
+=====  ========  =====  ================================================================
+Bits   Field     Reset  Content
+=====  ========  =====  ================================================================
+0      done      0      1 when the last run has ended
+1      fail      0      1 if any macro miscompared in the last run
+7:2    reserved  0      0
+13:8   macro     0      Number of the failing macro, 0 to 47 (section 9.6), 0 without
+                        a failure
+15:14  reserved  0      0
+23:16  address   0      First failing address of that macro, 0 without a failure
+31:24  reserved  0      0
+=====  ========  =====  ================================================================
+
+The core reset and the start of each run clear the word, and the end of a run
+writes it once, so it reads 0 while a run is in progress. When several macros
+fail, macro holds the lowest failing number. address is the address of the
+first read of that macro that miscompared, in the order of the test (solid
+background first). For a stuck-at bit that is the address of its word. A clean
+run therefore reads 0x0000_0001, and a stuck bit at address 49 of macro 46
+reads 0x0031_2E03.
+
+7.8 COORDS, ROWS and TILES
+--------------------------
+
+The three counters count work since the last core reset or BIST run, and wrap
+at 2^32. Their fields are listed below.
+
+========  =======  =====  ======  =====  =============================================
+Register  Address  Bits   Field   Reset  Content
+========  =======  =====  ======  =====  =============================================
+COORDS    0x14     31:0   coords  0      Coordinates retired
+ROWS      0x18     31:0   rows    0      dQ records that have left the result stream
+TILES     0x1C     31:0   tiles   0      Tiles whose 1,024 dK words have been read
+                                         from the accumulators
+========  =======  =====  ======  =====  =============================================
+
+A coordinate is retired when its row's dQ record has left the result stream.
+A row without a coordinate in the tile adds 1 to ROWS and 0 to COORDS. TILES
+counts a tile when its last dK word has been read from the accumulators into
+the result buffer of 4 beats, so TILES can include a tile whose last beats
+have not yet left. Each counter changes a few cycles after the event, and
+which update a read includes is free (section 12).
+
+7.9 SCRATCH
+-----------
+
+SCRATCH has no function and can be used to test the bus. Its field is listed
+below.
+
+=====  =======  =====  ====================================================
+Bits   Field    Reset  Content
+=====  =======  =====  ====================================================
+31:0   scratch  0      Any value, written per byte with axi_wstrb
+=====  =======  =====  ====================================================
 
 8 Reset at the ports
 ====================
@@ -244,12 +365,214 @@ awready, wready, bvalid, arready and rvalid drop to 0 as soon as its
 synchronizer asserts and stay 0 while it is asserted. The streams are not
 affected.
 
-9 TAP and scan ports
-====================
+9 Test access
+=============
 
-The TAP follows IEEE 1149.1. Its instructions, data registers and tdo
-behaviour are given in the Test and Register Map, section 2, and the scan
-chains in section 4 of that document.
+9.1 TAP controller
+------------------
+
+The TAP follows the state machine of IEEE 1149.1 on tck, tms, tdi, tdo and
+trst_n, and runs on tck alone. tms and tdi are sampled on the rising edge of
+tck. tdo changes on the falling edge and is driven 0 outside Shift-IR and
+Shift-DR, because the unit has no tri-state output. A new instruction takes
+effect on the falling edge of tck in Update-IR.
+
+trst_n clears the controller state, the instruction, test_mode and tdo
+asynchronously, so the TAP also resets with tck stopped. Test-Logic-Reset,
+reached by trst_n or by five rising edges of tck with tms = 1, sets the
+instruction to IDCODE and test_mode to 0. The TAP has no boundary-scan
+register, and therefore no EXTEST, SAMPLE or PRELOAD instruction.
+
+9.2 Instructions
+----------------
+
+The instruction register is 4 bits long, is shifted least significant bit
+first, and captures 0b0001 in Capture-IR. An Update-IR reached from
+Capture-IR without a Shift-IR therefore loads IDCODE. The instructions are
+listed below.
+
+===========  ===========  =============  ====================================================
+Instruction  Code         Data register  Effect
+===========  ===========  =============  ====================================================
+IDCODE       0b0001       IDCODE         Current instruction after a TAP reset
+SCAN         0b0010       BYPASS         test_mode = 1 while SCAN is the current instruction
+BIST_START   0b0011       BYPASS         Each Update-IR with this code requests one BIST run
+BIST_STATUS  0b0100       BIST_STATUS    Capture-DR loads the BIST_STATUS word
+BYPASS       0b1111       BYPASS         None
+Unlisted     Other codes  BYPASS         None, as BYPASS
+===========  ===========  =============  ====================================================
+
+Loading any instruction other than SCAN sets test_mode to 0 at Update-IR.
+A BIST_START loaded again while it is already the current instruction
+requests another run.
+
+9.3 Data registers
+------------------
+
+The data registers are listed below. Each is shifted least significant bit
+first from tdi towards tdo in Shift-DR. None has an update stage, so bits
+shifted in are not used and Update-DR changes nothing.
+
+===========  ======  =============================  ==============================
+Register     Length  Selected by                    Loaded in Capture-DR
+===========  ======  =============================  ==============================
+BYPASS       1       SCAN, BIST_START, BYPASS and   0
+                     every unlisted code
+IDCODE       32      IDCODE                         0x15B0_0001
+BIST_STATUS  32      BIST_STATUS                    The BIST_STATUS word (section 7.7)
+===========  ======  =============================  ==============================
+
+BIST_STATUS is captured from the clk domain without a synchronizer. The word
+changes only at the start and at the end of a run, so a capture is exact
+except in the clk cycle in which it changes, when it may combine old and new
+bits (section 9.5).
+
+9.4 IDCODE register
+-------------------
+
+The IDCODE register captures 0x15B0_0001, laid out as below.
+
+=====  ======  ====================
+Bits   Value   Field
+=====  ======  ====================
+31:28  0x1     Version
+27:12  0x5B00  Part number
+11:1   0x000   Manufacturer
+0      1       Fixed by IEEE 1149.1
+=====  ======  ====================
+
+The manufacturer field is 0, which is not an assigned JEDEC code.
+
+9.5 BIST
+--------
+
+The memory BIST tests all 48 macros with March C-, each first with a solid and
+then with a checkerboard background (Test and Register Map, section 3). Each
+partition has an engine for its 10 macros and the top has one for its 8, and
+all five run at the same time. A run is requested in either of two ways:
+
+* An AXI write of 1 to BIST_CTRL bit 0 with axi_wstrb[0] = 1 (section 7.6).
+* An Update-IR with the BIST_START code (section 9.2).
+
+The AXI request reaches the engine one clk cycle after the write is accepted,
+which is before its response can be accepted, so a read issued after the
+response already shows the run. The TAP request is a pulse of one tck period,
+which a two-flop synchronizer brings to clk, and the run starts about three
+clk cycles after the falling edge of tck in Update-IR. Only the rising edge of a
+request counts, and a request that is already high when the core reset is
+released starts nothing. A request is taken only while the core reset is
+released and no run is in progress. Requests from both sides in the same clk
+cycle start one run, and a request during a run is ignored.
+
+While a run is in progress the following hold:
+
+* The macros are connected to the engines and their contents are lost.
+* The datapath of the top is held in reset, so every transfer in flight is
+  discarded as by a core reset. row_ready, tile_ready, coord_ready and
+  res_valid are 0 from the second cycle of the run (section 2).
+* BIST_STATUS reads 0. From the third cycle of the run STATUS reads
+  0x0000_0004 and COORDS, ROWS and TILES read 0.
+* The AXI slave and the TAP work as usual, and SCALE and SCRATCH can be
+  written.
+
+A run lasts 21,767 clk cycles, about 18.1 us at 1.2 GHz, counted as the
+cycles for which tile_ready is 0 in a run started while the unit waits for a
+tile. The top engine sets that length with 1,088 words at 20 operations each
+(21,760 cycles), and the start, the read pipeline and the collection of the
+partition results add 7. At its end BIST_STATUS is written once with
+done = 1 and STATUS bit 2 returns to 0. The unit then waits for a first tile,
+as after a core reset (section 8). The macros are left holding test patterns,
+which the unit never uses.
+
+The result is read in either of two ways:
+
+* Over AXI4-Lite, BIST_STATUS at 0x10 is polled until done is 1. axi_clk is
+  synchronous to clk, so every read is exact.
+* Through the TAP, BIST_STATUS is loaded and Capture-DR and Shift-DR are
+  repeated until done is 1. One more capture is then taken, and that word is
+  the result, because the capture that first sees done = 1 can still hold
+  fail, macro and address from before the end.
+
+9.6 Macro numbers
+-----------------
+
+Partition p reports its macros by their local numbers 0 to 9 on its
+bist_fail_macro port (section 10.2), and BIST_STATUS gives them the number
+10p + m. Top macro t has the number 40 + t. The final netlists are flattened
+within each level, so each macro is one instance whose escaped name is its
+RTL path within the level, for example ``\u_kv_store.u_kmem.u_ram`` in
+sbu_part and ``\u_dq_acc.u_bank0.u_ram`` in sbu. In sbu the partitions
+remain instances u_part0 to u_part3 of sbu_part. The numbers are listed below
+with the path from sbu, in which a slash separates the partition instance from
+the name inside it.
+
+======  =====  ==================================  =================  ============  =================================
+Number  Local  Instance in sbu                     Cell               Words x bits  Memory
+======  =====  ==================================  =================  ============  =================================
+0       0      u_part0/u_kv_store.u_kmem.u_ram     fakeram_256x128    256 x 128     Key tile
+1       1      u_part0/u_kv_store.u_vmem.u_ram     fakeram_256x128    256 x 128     Value tile
+2       2      u_part0/u_dk_update.u_bank0.u_ram   fakeram7_64x256    64 x 256      Key-gradient bank 0
+3       3      u_part0/u_dk_update.u_bank1.u_ram   fakeram7_64x256    64 x 256      Key-gradient bank 1
+4       4      u_part0/u_dk_update.u_bank2.u_ram   fakeram7_64x256    64 x 256      Key-gradient bank 2
+5       5      u_part0/u_dk_update.u_bank3.u_ram   fakeram7_64x256    64 x 256      Key-gradient bank 3
+6       6      u_part0/u_dq_partial.u_file0.u_ram  fakeregfile_64x64  64 x 64       Query-gradient partial file 0
+7       7      u_part0/u_dq_partial.u_file1.u_ram  fakeregfile_64x64  64 x 64       Query-gradient partial file 1
+8       8      u_part0/u_dq_partial.u_file2.u_ram  fakeregfile_64x64  64 x 64       Query-gradient partial file 2
+9       9      u_part0/u_dq_partial.u_file3.u_ram  fakeregfile_64x64  64 x 64       Query-gradient partial file 3
+10      0      u_part1/u_kv_store.u_kmem.u_ram     fakeram_256x128    256 x 128     Key tile
+11      1      u_part1/u_kv_store.u_vmem.u_ram     fakeram_256x128    256 x 128     Value tile
+12      2      u_part1/u_dk_update.u_bank0.u_ram   fakeram7_64x256    64 x 256      Key-gradient bank 0
+13      3      u_part1/u_dk_update.u_bank1.u_ram   fakeram7_64x256    64 x 256      Key-gradient bank 1
+14      4      u_part1/u_dk_update.u_bank2.u_ram   fakeram7_64x256    64 x 256      Key-gradient bank 2
+15      5      u_part1/u_dk_update.u_bank3.u_ram   fakeram7_64x256    64 x 256      Key-gradient bank 3
+16      6      u_part1/u_dq_partial.u_file0.u_ram  fakeregfile_64x64  64 x 64       Query-gradient partial file 0
+17      7      u_part1/u_dq_partial.u_file1.u_ram  fakeregfile_64x64  64 x 64       Query-gradient partial file 1
+18      8      u_part1/u_dq_partial.u_file2.u_ram  fakeregfile_64x64  64 x 64       Query-gradient partial file 2
+19      9      u_part1/u_dq_partial.u_file3.u_ram  fakeregfile_64x64  64 x 64       Query-gradient partial file 3
+20      0      u_part2/u_kv_store.u_kmem.u_ram     fakeram_256x128    256 x 128     Key tile
+21      1      u_part2/u_kv_store.u_vmem.u_ram     fakeram_256x128    256 x 128     Value tile
+22      2      u_part2/u_dk_update.u_bank0.u_ram   fakeram7_64x256    64 x 256      Key-gradient bank 0
+23      3      u_part2/u_dk_update.u_bank1.u_ram   fakeram7_64x256    64 x 256      Key-gradient bank 1
+24      4      u_part2/u_dk_update.u_bank2.u_ram   fakeram7_64x256    64 x 256      Key-gradient bank 2
+25      5      u_part2/u_dk_update.u_bank3.u_ram   fakeram7_64x256    64 x 256      Key-gradient bank 3
+26      6      u_part2/u_dq_partial.u_file0.u_ram  fakeregfile_64x64  64 x 64       Query-gradient partial file 0
+27      7      u_part2/u_dq_partial.u_file1.u_ram  fakeregfile_64x64  64 x 64       Query-gradient partial file 1
+28      8      u_part2/u_dq_partial.u_file2.u_ram  fakeregfile_64x64  64 x 64       Query-gradient partial file 2
+29      9      u_part2/u_dq_partial.u_file3.u_ram  fakeregfile_64x64  64 x 64       Query-gradient partial file 3
+30      0      u_part3/u_kv_store.u_kmem.u_ram     fakeram_256x128    256 x 128     Key tile
+31      1      u_part3/u_kv_store.u_vmem.u_ram     fakeram_256x128    256 x 128     Value tile
+32      2      u_part3/u_dk_update.u_bank0.u_ram   fakeram7_64x256    64 x 256      Key-gradient bank 0
+33      3      u_part3/u_dk_update.u_bank1.u_ram   fakeram7_64x256    64 x 256      Key-gradient bank 1
+34      4      u_part3/u_dk_update.u_bank2.u_ram   fakeram7_64x256    64 x 256      Key-gradient bank 2
+35      5      u_part3/u_dk_update.u_bank3.u_ram   fakeram7_64x256    64 x 256      Key-gradient bank 3
+36      6      u_part3/u_dq_partial.u_file0.u_ram  fakeregfile_64x64  64 x 64       Query-gradient partial file 0
+37      7      u_part3/u_dq_partial.u_file1.u_ram  fakeregfile_64x64  64 x 64       Query-gradient partial file 1
+38      8      u_part3/u_dq_partial.u_file2.u_ram  fakeregfile_64x64  64 x 64       Query-gradient partial file 2
+39      9      u_part3/u_dq_partial.u_file3.u_ram  fakeregfile_64x64  64 x 64       Query-gradient partial file 3
+40      0      u_qmem.u_ram                        fakeram_256x128    256 x 128     Query rows
+41      1      u_domem.u_ram                       fakeram_256x128    256 x 128     Output-gradient rows
+42      2      u_lsemem.u_ram                      fakeregfile_64x64  64 x 64       Log-sum-exp and row dot
+43      3      u_coordmem.u_ram                    fakeram_256x64     256 x 64      Coordinates
+44      4      u_dq_acc.u_bank0.u_ram              fakeram7_64x256    64 x 256      Query-gradient accumulator bank 0
+45      5      u_dq_acc.u_bank1.u_ram              fakeram7_64x256    64 x 256      Query-gradient accumulator bank 1
+46      6      u_dq_acc.u_bank2.u_ram              fakeram7_64x256    64 x 256      Query-gradient accumulator bank 2
+47      7      u_dq_acc.u_bank3.u_ram              fakeram7_64x256    64 x 256      Query-gradient accumulator bank 3
+======  =====  ==================================  =================  ============  =================================
+
+Each engine tests its macros in ascending local number. The two-port register
+files are tested through their read and write ports at one address.
+
+9.7 Scan ports
+--------------
+
+Scan uses scan_en, scan_in[31:0] and scan_out[31:0], with the clk pin as the
+scan clock at 10 ns in shift and capture. Scan mode is entered by loading the
+SCAN instruction, which sets test_mode, and left by loading any other
+instruction or by a TAP reset. Chain c runs from scan_in[c] to scan_out[c],
+shifts while scan_en is 1 and captures while it is 0. The chain structure is
+given in the Test and Register Map, section 4, and the order of every chain in
+the scan chain definitions of each level. The TAP and the macros are outside
+the chains.
 
 10 Partition ports
 ==================
@@ -455,7 +778,7 @@ table says how the design avoids the meeting.
        ring and the FIFO as space allows.
    * - SCALE register
      - An AXI write and the tile start sampling
-     - As given in section 7.2.
+     - As given in section 7.4.
    * - Any AXI register
      - A read and a write of one register accepted in the same axi_clk cycle
      - The read returns the old value.
@@ -464,17 +787,51 @@ table says how the design avoids the meeting.
      - The read returns a value that the register held at or shortly before
        the edge that accepts the address. Which update it includes is free.
    * - BIST start
-     - Starts from AXI and from the TAP close together, or a start while BIST
-       runs
-     - One run. A start while BIST runs is ignored. A start clears BIST_STATUS.
+     - Requests from AXI and from the TAP close together
+     - One run. Requests in the same clk cycle start one run, and a request
+       that reaches the engine while the run is in progress is ignored.
+       Which of two close requests starts the run is free, because the TAP
+       request passes a synchronizer.
+   * - BIST start
+     - A request while a run is in progress, up to its last cycle
+     - Ignored. The run goes on unchanged, and an AXI write to BIST_CTRL gets
+       OKAY. A request after the end starts a new run, which clears
+       BIST_STATUS.
    * - BIST and traffic
      - A BIST start while streams are active
-     - Work is discarded as by a core reset. The unit waits for a first tile
-       after BIST.
+     - Work is discarded as by a core reset, and a transfer completed in the
+       first cycle of the run is dropped (section 2). The unit waits for a
+       first tile after the run.
+   * - BIST and AXI registers
+     - A write to SCALE or SCRATCH during a run
+     - Written as usual. SCALE applies from the first tile after the run.
+   * - BIST and AXI registers
+     - A read of BIST_STATUS or STATUS in the cycle in which the run ends
+     - The read returns the old or the new value, each whole, because axi_clk
+       is synchronous to clk.
+   * - BIST and core reset
+     - rst_n asserted during a run
+     - The run is abandoned. BIST_STATUS and STATUS read 0, and the macros
+       hold no defined contents.
+   * - BIST and AXI reset
+     - axi_rst_n asserted during a run, or with a BIST_CTRL write in flight
+     - The run goes on. A write in flight may or may not have requested a run,
+       and STATUS bit 2 shows which.
+   * - BIST and TAP reset
+     - trst_n asserted while the BIST_START request is high
+     - The request is cut short, and the run may or may not start. STATUS bit
+       2 or BIST_STATUS shows which. A run in progress goes on.
+   * - BIST and SCAN
+     - SCAN loaded while a run is in progress
+     - The engines run on clk and go on, but a scan shift or capture destroys
+       the run, and test_mode switches axi_clk without glitch protection.
+       rst_n and axi_rst_n must be applied after scan mode, before the next
+       run (Integration Notes, section 8).
    * - BIST report
      - Several macros fail
-     - As given in the Test and Register Map, section 3.5.
+     - As given in section 7.7.
    * - TAP capture of BIST_STATUS
      - Capture-DR in the clk cycle in which the run ends
-     - The captured word may mix old and new bits. The value does not change
-       after done is 1, so two captures with done = 1 are exact.
+     - The captured word may mix old and new bits. The word does not change
+       after the end, so a capture after the one that first shows done = 1
+       is exact (section 9.5).
