@@ -16,7 +16,7 @@ its fix is part of the Specification. A finding is serious when it gives a wrong
 result or misses a target, and moderate when it breaks a budget that the
 floorplan or the grid must then absorb. The covering test names a run of the
 top-level testbench (test=NAME, one of workload, same_key, bubbles, sparse,
-stalls, axi, resets, tap, bist and fault), the reference-model test
+stalls, axi, resets, tap, bist, fault and corners), the reference-model test
 (model/test_model.py) or a layout check. Placed timing is covered by runs 5
 to 8 of the Table of runs. A check marked planned has not been run yet.
 Results are kept in the Table of runs, not here.
@@ -74,8 +74,9 @@ The findings R1 to R10 are listed below.
      - serious
      - A 32-bit touched vector per partition, cleared at reset and at each tile
        start, makes an untouched key read as +0.0.
-     - test=bist (BIST, then a tile), test=resets (rst_n in mid-tile, then a
-       tile), gate-level runs from random and all-ones start states (planned)
+     - test=bist (BIST, then a tile, and rst_n while the results stall, then
+       a tile), test=resets (rst_n in mid-tile, then a tile), gate-level runs
+       from random and all-ones start states (planned)
    * - R6
      - AXI4-Lite ran on an internal divided clock with no clock or phase at the
        boundary. In the wrong divider phase an input arriving at 830 ps met a
@@ -94,9 +95,11 @@ The findings R1 to R10 are listed below.
      - serious
      - The project models all four macro types, each with one fault plusarg
        (macro number, address, bit).
-     - test=bist clean, and the seven runs that corrupt one macro of each type
+     - test=bist clean, and the eight runs that corrupt one macro of each type
        in a partition and at the top (same_key, bubbles, sparse, axi, resets,
-       tap and fault) on the RTL, the same on the final netlist (planned)
+       tap, fault and corners) on the RTL, each reading the whole BIST_STATUS
+       word over AXI4-Lite and through the TAP, the same on the final netlist
+       (planned)
    * - R8
      - Clock insertion was split 250 ps top and 250 ps partition. A trunk of at
        least 538 um takes about 240 ps on M7 and 300 ps on M5, and a

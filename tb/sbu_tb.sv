@@ -1385,6 +1385,28 @@ module sbu_tb;
     end
   endtask
 
+  // Requests from both sides while a run is in progress, which the engine
+  // must ignore. A run that restarts shows in its length.
+  bit bist_extra_requests = 1'b0;
+
+  task automatic bist_requests_in_run();
+    logic [1:0] response;
+    repeat (4000) @(posedge clk);
+    fork
+      axi_write(REG_BIST_CTRL, 32'h1, 4'hF, response);
+      begin
+        if (tap_state == TAP_RESET) begin
+          tap_wake();
+        end
+        tap_load(IR_BIST_START);
+        tap_load(IR_IDCODE);
+      end
+    join
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("BIST_CTRL write during a run: response %b", response));
+    end
+  endtask
+
   // Streams must be quiet in every poll that still finds the BIST running
   task automatic bist_run(input bit by_tap, output logic [31:0] status, output longint duration);
     longint      started;
@@ -1411,6 +1433,11 @@ module sbu_tb;
       tap_load(IR_BIST_STATUS);
     end else begin
       expect_write(REG_BIST_CTRL, 32'h1, 4'hF, RESP_OKAY);
+    end
+    if (bist_extra_requests && !by_tap) begin
+      fork
+        bist_requests_in_run();
+      join_none
     end
     started    = cycle;
     first_poll = 1'b1;
@@ -1547,11 +1574,58 @@ module sbu_tb;
     end
   endtask
 
+  // Failing compares of a stuck bit
+  // Each background reads every word three times expecting its pattern and
+  // twice expecting the inverse. The checkerboard inverts the bits whose
+  // address and bit number add up to an odd sum, so the stuck bit fails two or
+  // three reads in each background and the total is 4, 5 or 6.
+  function automatic int fault_compares();
+    int flip;
+    int count;
+    count = 0;
+    for (int background = 0; background < 2; background++) begin
+      flip  = background == 1 ? (fault_addr + fault_bit) % 2 : 0;
+      count += (fault_value ^ flip) != 0 ? 3 : 2;
+    end
+    return count;
+  endfunction
+
+  // The whole word, reserved bits included, is read over AXI4-Lite and
+  // through the TAP after the run
+  task automatic check_fault_report();
+    logic [31:0] wanted;
+    logic [31:0] value;
+    logic [63:0] shifted;
+    int          compares;
+    string       parity;
+    compares = fault_compares();
+    parity   = compares % 2 == 0 ? "even" : "odd";
+    wanted   = {8'd0, 8'(fault_addr), 2'd0, 6'(fault_macro), 6'd0, 2'b11};
+
+    read_register(REG_BIST_STATUS, value);
+    if (value !== wanted) begin
+      fail($sformatf("BIST_STATUS over AXI reads %08h for the fault at macro %0d address %0d, expected %08h",
+                     value, fault_macro, fault_addr, wanted));
+    end
+
+    if (tap_state == TAP_RESET) begin
+      tap_wake();
+    end
+    tap_load(IR_BIST_STATUS);
+    tap_dr(32, 64'h0, shifted);
+    if (shifted[31:0] !== wanted) begin
+      fail($sformatf("BIST_STATUS through the TAP reads %08h for the fault at macro %0d address %0d, expected %08h",
+                     shifted[31:0], fault_macro, fault_addr, wanted));
+    end
+    $display("fault with %0d failing compares (%s): BIST_STATUS %08h over AXI, %08h through the TAP", compares, parity,
+             value, shifted[31:0]);
+  endtask
+
   task automatic check_fault_bist();
     logic [31:0] status;
     longint      duration;
     bist_run(bist_by_tap, status, duration);
-    check_bist_status(status, 1'b1, fault_macro, fault_addr);
+    check_fault_report();
   endtask
 
   // ==========================================================================
@@ -1898,8 +1972,18 @@ module sbu_tb;
     longint      duration;
     power_up(16, 8);
 
-    // clean memories, then a tile
+    // a run abandoned by rst_n
+    expect_write(REG_BIST_CTRL, 32'h1, 4'hF, RESP_OKAY);
+    repeat (3000) @(posedge clk);
+    expect_read(REG_STATUS, 32'h4, RESP_OKAY);
+    core_reset(CORE_RESET_CYCLES);
+    expect_read(REG_BIST_STATUS, 32'h0, RESP_OKAY);
+    expect_read(REG_STATUS, 32'h0, RESP_OKAY);
+
+    // clean memories with requests ignored in mid-run, then a tile
+    bist_extra_requests = 1'b1;
     bist_run(1'b0, status, duration);
+    bist_extra_requests = 1'b0;
     check_bist_status(status, 1'b0, 0, 0);
     start_pass();
     finish_pass();
@@ -1908,6 +1992,14 @@ module sbu_tb;
     start_pass();
     wait_results(20);
     core_reset(2 * CORE_RESET_CYCLES);
+    finish_pass();
+
+    // rst_n while results stall and the rows in flight back up, then a tile
+    start_pass();
+    wait_results(12);
+    result_hold = 1200;
+    repeat (1000) @(posedge clk);
+    core_reset(CORE_RESET_CYCLES);
     finish_pass();
     check_counters();
   endtask
