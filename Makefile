@@ -42,7 +42,7 @@ PART := $(BUILD)/sbu_part
 TOP  := $(BUILD)/sbu
 
 LAYOUT_COMMON := flow/common.tcl flow/asap7.mk tools/tools.mk
-FLOORPLAN_SCRIPTS = flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl \
+FLOORPLAN_SCRIPTS = flow/floorplan.py flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
     flow/settings_sbu_part.tcl flow/settings_sbu.tcl $(LAYOUT_COMMON)
 
 $(PART) $(TOP):
@@ -86,7 +86,7 @@ $(PART)/floorplan.odb: $(PART)/floorplan.stamp
 # ----------------------------------------------------------------------------
 
 $(PART)/place.stamp: $(PART)/floorplan.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/place.tcl tools/hooks/place.tcl $(LAYOUT_COMMON) \
+	@$(PYTHON) flow/stamp.py $@ $< flow/place.tcl flow/pins.tcl tools/hooks/place.tcl $(LAYOUT_COMMON) \
 	  flow/settings_sbu_part.tcl $(PART_SDC_FILES)
 
 $(PART)/place.odb: $(PART)/place.stamp
@@ -181,7 +181,7 @@ ABSTRACT_BAND := $(shell awk '$$2 == "abstract_edge_detail" {print $$3}' flow/se
 ABSTRACT_END_KEEPOUT := 0.048 0.025
 
 $(PART)/abstract.stamp: $(PART)/final.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< $(PART)/final.def $(PART)/route.spef flow/abstract.tcl flow/trim_abstract.py \
+	@$(PYTHON) flow/stamp.py $@ $< $(PART)/final.def $(PART)/route.spef flow/abstract.tcl flow/join_abstract.py \
 	  flow/settings_sbu_part.tcl $(LAYOUT_COMMON) $(PART_SDC_FILES) \
 	  -- "$(ABSTRACT_DETAIL_LAYERS) / $(ABSTRACT_CLOSED_LAYERS) / $(ABSTRACT_END_KEEPOUT)"
 
@@ -193,8 +193,8 @@ $(PART)/sbu_part.lef: $(PART)/abstract.stamp
 	  $(VIEW_ENV) VIEW_CORNER=fast CELL_LIBS="$(FAST_CELL_LIBS)")
 	$(call run_layout,sbu_part,flow/abstract.tcl,abstract_typ.log,\
 	  $(VIEW_ENV) VIEW_CORNER=typ CELL_LIBS="$(TYP_CELL_LIBS)")
-	$(PYTHON) flow/trim_abstract.py $(PART)/sbu_part_detail.lef --coarse $(PART)/sbu_part_coarse.lef \
-	  --def $(PART)/final.def --tech-lef $(TECH_LEF) \
+	$(PYTHON) flow/join_abstract.py $(PART)/sbu_part_detail.lef --coarse $(PART)/sbu_part_coarse.lef \
+	  --def $(PART)/final.def \
 	  --detail-layers $(ABSTRACT_DETAIL_LAYERS) --closed-layers $(ABSTRACT_CLOSED_LAYERS) \
 	  --band $(ABSTRACT_BAND) --end-keepout $(ABSTRACT_END_KEEPOUT) --out $@
 
@@ -241,7 +241,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 # ----------------------------------------------------------------------------
 
 $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/place.tcl tools/hooks/place.tcl $(LAYOUT_COMMON) \
+	@$(PYTHON) flow/stamp.py $@ $< flow/place.tcl flow/pins.tcl tools/hooks/place.tcl $(LAYOUT_COMMON) \
 	  flow/settings_sbu.tcl $(TOP_SDC_FILES)
 
 $(TOP)/place.odb: $(TOP)/place.stamp

@@ -646,12 +646,20 @@ middle of that edge.
 Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
 M1 holds only the cells' pins: signal wires run from M2 up, and reach the M1
 pins through V1, because an M1 wire across a pin's arm would widen the arm
-over the cell's own V0 contact, which the kit's rules forbid. The top reaches
-each partition pin on M5 from outside the partition. The partition's view
-closes M1 to M4 over the 2.16 um band along its south edge, carries each
-pin's own M5 wire above the pin, as the partition's routed DEF gives it, as
-part of the pin, and keeps the M5 line-end keep-out around each pin's end
-free of obstruction where no other net's metal lies.
+over the cell's own V0 contact, which the kit's rules forbid.
+
+The top reaches each partition pin on M5 from outside the partition. Each
+partition pin is an M5 rectangle 2.16 um long, the depth of the top's pin
+band, and the partition keeps M5 over a 2.4 um band along its south edge for
+the pins alone. Routing obstructions fill the band between the pins, 25 nm
+clear of each pin's sides, with a cap on each pin's track from 49 nm past
+its end, so the pin's own net leaves it by a via. The clearances come from
+the M5 line-end keep-out of the technology LEF (0.02425 um beside the line
+end and 0.048 um along it). The straps that cross the band keep the
+wide-metal spacing of 0.072 um from the pins, and the band below each strap
+is closed too. In the partition's view the M5 band then holds the pins, the
+obstructions and the straps, as the partition's own database has them, and
+M1 to M4 are closed over the band.
 The partition grid uses M2 rails and M5 and M6 straps, with its supply pins on
 M6. The top adds M7 straps over the partitions and M8 and M9 straps. The grid is
 fed from bumps in a 50 um array over the whole outline, VDD and VSS in a

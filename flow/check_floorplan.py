@@ -62,13 +62,19 @@ def read_def(path):
         body = match.group(2)
         if "+ SPECIAL" in body or re.search(r"\+ USE (POWER|GROUND)", body):
             continue
-        layer = re.search(r"\+ LAYER (\S+)", body)
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", body)
+        box = None
+        if layer and place:
+            x, y = int(place.group(2)), int(place.group(3))
+            box = [(int(layer.group(2)) + x) / scale, (int(layer.group(3)) + y) / scale,
+                   (int(layer.group(4)) + x) / scale, (int(layer.group(5)) + y) / scale]
         design["pins"].append({
             "name": match.group(1).replace("\\", ""),
             "layer": layer.group(1) if layer else None,
             "x": int(place.group(2)) / scale if place else None,
             "y": int(place.group(3)) / scale if place else None,
+            "box": box,
         })
     return design
 
@@ -186,13 +192,15 @@ def check_pins(report, design, level, settings):
     rules = pin_rules(level, settings)
     wrong = []
     for pin in design["pins"]:
-        if pin["x"] is None:
+        if pin["box"] is None:
             wrong.append(f"{pin['name']} unplaced")
             continue
         base = pin["name"].split("[")[0]
         side = next((s for pattern, s in rules if re.fullmatch(pattern.replace("*", ".*"), base)), None)
-        position = {"left": abs(pin["x"] - x0), "right": abs(pin["x"] - x1),
-                    "bottom": abs(pin["y"] - y0), "top": abs(pin["y"] - y1)}
+        # A pin's side is the die edge that its shape comes nearest.
+        left, bottom, right, top = pin["box"]
+        position = {"left": abs(left - x0), "right": abs(x1 - right),
+                    "bottom": abs(bottom - y0), "top": abs(y1 - top)}
         actual = min(position, key=position.get)
         if side != actual:
             wrong.append(f"{pin['name']} on {actual}, wanted {side}")
@@ -200,16 +208,17 @@ def check_pins(report, design, level, settings):
                   f"{len(design['pins'])} pins on their sides" if not wrong else "; ".join(wrong[:5]))
 
     clock = next((p for p in design["pins"] if p["name"] == settings["clock_pin"]), None)
-    if clock is None or clock["x"] is None:
+    if clock is None or clock["box"] is None:
         report.result("clock pin", False, f"no placed pin {settings['clock_pin']}")
         return
     width = x1 - x0
+    on_south = clock["box"][1] == y0
     if level == "sbu_part":
         offset = abs(clock["x"] - (x0 + x1) / 2)
-        report.result("clock pin", clock["y"] == y0 and offset <= 0.01 * width,
+        report.result("clock pin", on_south and offset <= 0.01 * width,
                       f"{clock['x']:.3f} um on the south edge, {offset:.3f} um from its middle")
     else:
-        report.result("clock pin", clock["y"] == y0 and clock["x"] - x0 <= 0.01 * width,
+        report.result("clock pin", on_south and clock["x"] - x0 <= 0.01 * width,
                       f"{clock['x']:.3f} um from the southwest corner on the south edge")
 
 

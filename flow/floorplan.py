@@ -241,7 +241,8 @@ def partition_pins(part, figures):
     clock = part["clock_pin"]
     layer = part["pin_layers_ver"][0]
     lines.append(f"place_pin -pin_name {clock} -layer {layer} "
-                 f"-location {{{snap_down(width / 2, 0.048) + 0.012:.3f} 0}} -pin_size {{0.024 0.192}}")
+                 f"-location {{{snap_down(width / 2, 0.048) + 0.012:.3f} {float(part['pin_length']) / 2:.3f}}} "
+                 f"-pin_size {{0.024 {part['pin_length']}}}")
 
     # Each chain's ports stand at the foot of its stripe of the core, where
     # the stitching starts and ends the chain.
@@ -254,11 +255,12 @@ def partition_pins(part, figures):
 
     excluded = [side for side in ("left", "right", "top") if side not in part["pin_sides"]]
     exclude = " ".join(f"-exclude {side}:*" for side in excluded)
-    # Pins three tracks apart leave the top's wires room to reach them, and
-    # their length lets the top end its M5 wires on the track grid inside them.
+    # Pins three tracks apart leave the top's wires room to reach them. Each
+    # pin runs the depth of the pin band, and the floorplan keeps the M5
+    # straps' columns ($pin_exclusions) free of pins.
     lines.append(f"set_pin_length -ver_length {part['pin_length']}")
     lines.append(f"place_pins -hor_layers {{{' '.join(part['pin_layers_hor'])}}} "
-                 f"-ver_layers {{{' '.join(part['pin_layers_ver'])}}} {exclude} "
+                 f"-ver_layers {{{' '.join(part['pin_layers_ver'])}}} {exclude} {{*}}$pin_exclusions "
                  f"-min_distance {part['pin_min_tracks']} -min_distance_in_tracks")
     return lines
 
@@ -398,9 +400,10 @@ def top_pins(ports, top, figures, placements, cells):
                  if chain < scan_widths[port]]
         lines.append(f"set_io_pin_constraint -region bottom:{x:.3f}-{x + width:.3f} "
                      f"-pin_names {{{' '.join(names)}}}")
+    # place_pin takes the pin's middle, so the pin stands inside the die.
     layer = top["pin_layers_ver"][0]
     lines.append(f"place_pin -pin_name {top['clock_pin']} -layer {layer} "
-                 f"-location {{{edge + 0.012:.3f} 0}} -pin_size {{0.024 0.192}}")
+                 f"-location {{{edge + 0.012:.3f} 0.096}} -pin_size {{0.024 0.192}}")
     lines.append(f"place_pins -hor_layers {{{' '.join(top['pin_layers_hor'])}}} "
                  f"-ver_layers {{{' '.join(top['pin_layers_ver'])}}}")
     return lines

@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
 # Pins are placed again once the cells have a first position, so that each
 # pin lands near its logic.
 global_placement -skip_io -density $place_density
-source $stage_dir/floorplan_pins.tcl
+source flow/pins.tcl
 
 # Every port gets a buffer of its own next to the pin.
 buffer_ports -inputs -outputs

@@ -21,8 +21,19 @@ set clock_pin              clk
 set pin_layers_hor         {M4}
 set pin_layers_ver         {M5}
 set pin_min_tracks         3
-set pin_length             0.192
-set abstract_edge_detail   2.16
+# Each M5 pin runs the depth of the top's pin band, and other nets keep off
+# M5 beside it and past its end. The top's wire then ends on metal of its own
+# net only, clear of the line-end keep-out (0.02425 um beside, 0.048 um
+# along, LEF58_EOLKEEPOUT). The view keeps exact shapes a little deeper than
+# the pins, so the band's closure stays out of the keep-out at their ends.
+set pin_length             2.16
+set pin_reserve_depth      2.40
+set pin_reserve_beside     0.025
+set pin_reserve_along      0.049
+# Pins and the band's obstructions keep the wide-metal spacing (0.072 um,
+# the M5 spacing table) from the 0.12 um straps that cross the band.
+set pin_strap_spacing      0.073
+set abstract_edge_detail   2.40
 # The top reaches the south pins on every layer up to M6. The partition
 # keeps its own wires clear of that edge, except on the pins' M5 tracks, so
 # that the two sides never meet there.
