@@ -39,4 +39,6 @@ Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   D
 23   sbu_part  sign-off    4       21.3        n/a        7.2       n/a        0     79,737        partition_signed_off.rst
 24   sbu       route       4       18.0        0.0        10.8      2 edges    0     105,830       top_fourth_signoff.rst
 25   sbu       sign-off    4       21.6        n/a        10.1      n/a        0     71,541        top_fourth_signoff.rst
+26   sbu_part  route       4       6.4         0.0        5.5       5 edges    0     96,150        partition_pin_band.rst
+27   sbu       route       4       28.0        0.0        9.9       52 edges   0     105,408       partition_pin_band.rst
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================
