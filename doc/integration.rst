@@ -275,6 +275,9 @@ session of its own corner, from the final database, its SPEF and the layout
 SDC of the level without its driving cell, which the model would otherwise
 count into every arc.
 
+The register map of BIST, the TAP and AXI4-Lite is not a generated view. It is
+given in the Interface document, sections 7 and 9.
+
 The top's LEF has its signal pins on M4 at the west and east edges and on M5
 at the south edge, and VDD and VSS on the M9 straps where the bumps land.
 Every layer from M1 to M9 is closed by obstructions, except within 2.16 um of

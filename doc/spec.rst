@@ -552,9 +552,9 @@ shift    test_mode 1, scan_en 1, clk at 10 ns          sbu_shift.sdc    sbu_part
 capture  test_mode 1, scan_en 0, clk at 10 ns          sbu_capture.sdc  sbu_part_capture.sdc
 =======  ============================================  ===============  ===================
 
-test_mode comes from the TAP instruction register (Test and Register Map,
-section 2). A mode file sets only its case analysis and reads the shared files
-of its level, one per clock or interface. These are listed below.
+test_mode comes from the TAP instruction register (Interface, section 9.2). A
+mode file sets only its case analysis and reads the shared files of its
+level, one per clock or interface. These are listed below.
 
 ===========  =================================================================
 Level        Shared files

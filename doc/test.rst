@@ -18,43 +18,10 @@ scan flops, and the clock gates take scan_en as their test enable.
 2 TAP
 =====
 
-2.1 Instructions
-----------------
-
-The instruction register is 4 bits wide and loads 0b0001 in Capture-IR. A new
-instruction takes effect at Update-IR. The instructions are listed below.
-
-===========  ======  ====================  ===================================================
-Name         Code    Data register         Effect
-===========  ======  ====================  ===================================================
-IDCODE       0b0001  IDCODE, 32 bits       Default after a TAP reset
-SCAN         0b0010  BYPASS, 1 bit         test_mode = 1 while SCAN is the current instruction
-BIST_START   0b0011  BYPASS, 1 bit         Each Update-IR with this code requests one BIST run
-BIST_STATUS  0b0100  BIST_STATUS, 32 bits  Capture-DR loads the BIST_STATUS word (section 3.5)
-BYPASS       0b1111  BYPASS, 1 bit         Also selected by the codes not listed here
-===========  ======  ====================  ===================================================
-
-The BYPASS register captures 0. tdo changes on the falling edge of tck and is 0
-outside Shift-IR and Shift-DR. A TAP reset, by trst_n or through
-Test-Logic-Reset, sets the instruction to IDCODE and test_mode to 0. The
-controller state, the instruction and test_mode are cleared asynchronously by
-trst_n, and the TAP therefore also resets with tck stopped.
-
-2.2 IDCODE
-----------
-
-The IDCODE register captures 0x15B0_0001, laid out as below.
-
-=====  ======  ====================
-Bits   Value   Field
-=====  ======  ====================
-31:28  0x1     Version
-27:12  0x5B00  Part number
-11:1   0x000   Manufacturer
-0      1       Fixed by IEEE 1149.1
-=====  ======  ====================
-
-The manufacturer field is zero, which is not an assigned JEDEC code.
+The TAP controller, its instructions, its data registers and the IDCODE value
+are given in the Interface document, sections 9.1 to 9.4. The SCAN
+instruction sets test_mode for scan (section 4), and BIST_START and
+BIST_STATUS start a BIST run and read its result (section 3.5).
 
 3 BIST
 ======
@@ -74,33 +41,17 @@ of one tck period, synchronized to clk, and only its rising edge counts. A
 request that is already high when the core reset is released does not start a
 run, and a request while a run is in progress is ignored. A partition counts
 as finished only after its done flag has been seen low in the run, because
-the flag is held from the last run and arrives through boundary registers. While the run lasts, bist_en holds the memory
-collars on their BIST ports. Its effect on the streams is given in the Interface
-document, section 7.2. BIST runs at 1.2 GHz in the bist mode.
+the flag is held from the last run and arrives through boundary registers.
+While the run lasts, bist_en holds the memory collars on their BIST ports. Its
+effect on the streams is given in the Interface document, section 9.5. BIST
+runs at 1.2 GHz in the bist mode.
 
 3.2 Macro numbers
 -----------------
 
-Each macro has a local number within its level and a global number that the
-report uses. Partition p, local macro m, has global number 10p + m, and top
-macro t has 40 + t. The numbers are listed below.
-
-=====  ===========  =========================  =================  ============
-Local  Level        Instance                   Cell               Global
-=====  ===========  =========================  =================  ============
-0      partition p  u_kv_store.u_kmem          fakeram_256x128    10p
-1      partition p  u_kv_store.u_vmem          fakeram_256x128    10p + 1
-2-5    partition p  u_dk_update.u_bank0 to 3   fakeram7_64x256    10p + 2 to 5
-6-9    partition p  u_dq_partial.u_file0 to 3  fakeregfile_64x64  10p + 6 to 9
-0      top          u_qmem                     fakeram_256x128    40
-1      top          u_domem                    fakeram_256x128    41
-2      top          u_lsemem                   fakeregfile_64x64  42
-3      top          u_coordmem                 fakeram_256x64     43
-4-7    top          u_dq_acc.u_bank0 to 3      fakeram7_64x256    44 to 47
-=====  ===========  =========================  =================  ============
-
-The partition instances are u_part0 to u_part3. Each wrapper names its kit
-macro u_ram.
+Each engine numbers its macros locally, and BIST_STATUS names a failing macro
+by a global number from 0 to 47. The local and global number, instance and
+cell of every macro are listed in the Interface document, section 9.6.
 
 3.3 Algorithm
 -------------
@@ -132,59 +83,48 @@ file is tested through its read and write ports at one address.
 March C- takes 10 operations per word. A macro of n words therefore takes 20n
 cycles with both backgrounds. A partition engine covers 256 + 256 + 4 x 64 + 4 x 64 =
 1,024 words in 20,480 cycles. The top engine covers 256 + 256 + 64 + 256 +
-4 x 64 = 1,088 words in 21,760 cycles, which sets the run at about 21,800 clk
-cycles or 18 us, plus a few cycles of pipeline per element.
+4 x 64 = 1,088 words in 21,760 cycles, which sets the length of a run. The
+length measured at the ports, with the cycles that the start and the collection
+of the partition results add, is given in the Interface document, section 9.5.
 
 3.5 Registers
 -------------
 
-BIST is controlled by two AXI4-Lite registers, BIST_CTRL at 0x0C and
-BIST_STATUS at 0x10 (Interface, section 7.2). The TAP reads the same
-BIST_STATUS word. Its fields are listed below.
+The BIST_CTRL and BIST_STATUS registers are given in the Interface document,
+sections 7.6 and 7.7. The TAP reads the same BIST_STATUS word with the
+instruction of that name (section 9.2), and the sequences that start a run and
+read its result are given in section 9.5.
 
-=====  ========  ====================================================================
-Bits   Field     Content
-=====  ========  ====================================================================
-0      done      1 when the last run has ended
-1      fail      1 if any macro miscompared in the last run
-7:2    reserved  0
-13:8   macro     Global number of the failing macro, 0 to 47, and 0 without a failure
-15:14  reserved  0
-23:16  address   First failing address of that macro, and 0 without a failure
-31:24  reserved  0
-=====  ========  ====================================================================
-
-When several macros fail, the word names the lowest global macro number that
-failed, with that macro's first failing address in March order. The word reads
-0 while a run is in progress and is written once when the run ends. A core reset
-clears it. Writing 1 to BIST_CTRL bit 0 starts a run. BIST_CTRL reads 0.
-
-Each partition reports to the top engine on its ports: bist_done (held
-until the next start), bist_fail, bist_fail_macro (local number, 0 to 9) and
-bist_fail_addr (Interface, section 10.2).
+Each partition reports its result to the top engine on the ports bist_done,
+bist_fail, bist_fail_macro and bist_fail_addr (Interface document,
+section 10.2).
 
 4 Scan architecture
 ===================
 
-There are 32 chains at the boundary. Chain c starts at scan_in[c], runs through
-a segment of top flops placed under partition c / 8, then through segment
-c mod 8 of that partition (its scan_in[c mod 8] to scan_out[c mod 8]), and ends
-at scan_out[c]. The top's flops are split evenly over the 32 top segments and a
-partition's over its 8 segments.
+There are 32 chains at the boundary. Chain c starts at scan_in[c], runs
+through a segment of top flops, then through segment c mod 8 of partition
+c / 8 (from its scan_in[c mod 8] to its scan_out[c mod 8]), then through a
+second segment of top flops, and ends at scan_out[c]. The top's flops are
+split evenly over the 32 chains, and each chain's share is divided between its
+two top segments. A partition's flops are split evenly over its 8 segments.
 
 With N_top scan flops at the top and N_part in a partition, each chain holds
-N_top / 32 + N_part / 8 flops, rounded. The two rounded splits make chains differ
-by at most 2 flops, which is within the 2% limit for any chain of 100 flops or
-more. The delay lines alone put 5,952 flops into each partition at LANES = 4,
-so a chain has about 750 flops or more and the difference is about 0.3%.
+N_top / 32 + N_part / 8 flops, rounded. The two rounded splits make chains
+differ by at most 2 flops, which is within the 2% limit for any chain of 100
+flops or more. The final netlists have 14,887 scan flops at the top and 15,079
+in each partition, so a chain holds about 2,350 flops and the difference is
+below 0.1%.
 
 A lockup latch stands wherever a chain crosses a partition boundary, into and
 out of the partition, and wherever it passes between the clk and axi_clk
 branches. In test mode the divider is bypassed and axi_clk carries clk, but the
 two branches have different insertion delays, so the latch still holds shift
-safe at the fast corner. The chains are ordered by placement and stitched by the
-layout flow, and scan_out is tied to 0 in the RTL. The TAP and the macros are
-outside the chains.
+safe at the fast corner. In the final netlist every chain has the two boundary
+latches, and chains 20 and 21 have one more between the branches, 66 latches
+in all. The chains are ordered by placement and stitched by the layout flow,
+and scan_out is tied to 0 in the RTL. The TAP and the macros are outside the
+chains.
 
 Shift runs with test_mode = 1 and scan_en = 1, and capture with test_mode = 1 and
 scan_en = 0, both with clk at 10 ns. In test mode the reset synchronizers are
@@ -305,12 +245,12 @@ macro_M     AXI for even M, TAP for odd M  One stuck bit in macro M (0 to 47), a
                                            address or an inner one, stuck at 0 or 1
 ==========  =============================  ==========================================================
 
-The macro runs therefore corrupt every macro of section 3.2, which includes
-each cell type at each level. The bench resets the core twice, the second time
-with the AXI side already out of reset, so that no BIST flag is left at X. It
-then starts BIST and polls BIST_STATUS on the interface that started it, and
-finally reads the result over both interfaces. A run passes only if every
-condition below holds.
+The macro runs therefore corrupt every macro listed in the Interface document,
+section 9.6, which includes each cell type at each level. The bench resets the
+core twice, the second time with the AXI side already out of reset, so that no
+BIST flag is left at X. It then starts BIST and polls BIST_STATUS on the
+interface that started it, and finally reads the result over both interfaces.
+A run passes only if every condition below holds.
 
 ================  ==============================================================================
 Item              Condition
