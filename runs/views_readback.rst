@@ -87,6 +87,12 @@ and corner of the top's last sign-off. The model's minimum clk period is
 815.0 ps at SS, and its clock tree paths from the clk pin take 485 ps to
 751 ps.
 
+The target was run again on the layout of run 27 (commit ``2d1d2ae``, with
+the partition's new pin band). The same 1,033 pins agreed in the netlist,
+LEF and three Liberty views, the manifest again listed 37 files, and the
+readback met timing with a worst setup slack of +38.7 ps (scan_out[30]), a
+worst hold slack of +25.0 ps and a setup TNS of 0.0.
+
 3. What failed or went unchecked
 ================================
 
