@@ -181,7 +181,7 @@ ABSTRACT_BAND := $(shell awk '$$2 == "abstract_edge_detail" {print $$3}' flow/se
 ABSTRACT_END_KEEPOUT := 0.048 0.025
 
 $(PART)/abstract.stamp: $(PART)/final.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< $(PART)/final.def $(PART)/route.spef flow/abstract.tcl flow/join_abstract.py \
+	@$(PYTHON) flow/stamp.py $@ $< $(PART)/route.spef flow/abstract.tcl flow/join_abstract.py \
 	  flow/settings_sbu_part.tcl $(LAYOUT_COMMON) $(PART_SDC_FILES) \
 	  -- "$(ABSTRACT_DETAIL_LAYERS) / $(ABSTRACT_CLOSED_LAYERS) / $(ABSTRACT_END_KEEPOUT)"
 
@@ -194,7 +194,6 @@ $(PART)/sbu_part.lef: $(PART)/abstract.stamp
 	$(call run_layout,sbu_part,flow/abstract.tcl,abstract_typ.log,\
 	  $(VIEW_ENV) VIEW_CORNER=typ CELL_LIBS="$(TYP_CELL_LIBS)")
 	$(PYTHON) flow/join_abstract.py $(PART)/sbu_part_detail.lef --coarse $(PART)/sbu_part_coarse.lef \
-	  --def $(PART)/final.def \
 	  --detail-layers $(ABSTRACT_DETAIL_LAYERS) --closed-layers $(ABSTRACT_CLOSED_LAYERS) \
 	  --band $(ABSTRACT_BAND) --end-keepout $(ABSTRACT_END_KEEPOUT) --out $@
 

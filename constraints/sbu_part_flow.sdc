@@ -23,3 +23,10 @@ source [file join $part_dir clocks.sdc]
 
 source [file join $part_dir boundary.sdc]
 source [file join $part_dir ports.sdc]
+
+# Layout only: inputs get hold repair against an arrival 20 ps earlier than
+# the budget. The port reference is a register near the mean clock arrival,
+# and with sign-off's parasitics that register was clocked 10 ps earlier
+# than in the flow, while the input buffers were 4 ps faster, so 103 input
+# paths that the flow passed missed hold by up to 8.6 ps at sign-off.
+set_input_delay {*}$outside -min -20 $data_inputs

@@ -8,9 +8,6 @@
 # rest. The given layers are closed over the whole band, since the top
 # reaches the pins from outside the partition and needs no gap there.
 #
-# The routing obstructions of the block keep the design-rule width that its
-# database gives them, which the abstract writer leaves out.
-#
 # A pin's own wires and vias lie on the pin, and the abstract writes them as
 # obstructions. Such an obstruction inside a pin is dropped, as the pin holds
 # its metal already. Any other obstruction on the pins' layer within the
@@ -80,41 +77,8 @@ def obstructions(text, path):
 
 
 # ----------------------------------------------------------------------------
-# DEF
-# ----------------------------------------------------------------------------
-
-# Routing obstructions with a design-rule width, by layer and width, in nm
-def rule_width_blockages(path):
-    text = open(path).read()
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    section = re.search(r"^BLOCKAGES \d+ ;\n(.*?)^END BLOCKAGES", text, re.M | re.S)
-    if not units or not section:
-        fail(f"no UNITS or BLOCKAGES in {path}")
-    scale = NM / int(units.group(1))
-    blockages = []
-    for statement in section.group(1).split(";"):
-        words = statement.split()
-        if not words or "DESIGNRULEWIDTH" not in words:
-            continue
-        match = re.fullmatch(r"- LAYER (\S+) \+ DESIGNRULEWIDTH (\d+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
-                             " ".join(words))
-        if not match:
-            fail(f"cannot read blockage '{' '.join(words)}' in {path}")
-        layer, width, *box = match.groups()
-        blockages.append((layer, round(int(width) * scale), *(round(int(v) * scale) for v in box)))
-    return blockages
-
-
-# ----------------------------------------------------------------------------
 # Geometry
 # ----------------------------------------------------------------------------
-
-def area(box):
-    return max(0, box[2] - box[0]) * max(0, box[3] - box[1])
-
-
-def common(a, b):
-    return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
 
 
 def inside(rect, box):
@@ -140,8 +104,6 @@ def main():
     parser = argparse.ArgumentParser(description="Join two LEF abstracts of one block into its view.")
     parser.add_argument("detail", help="abstract with the exact shapes at the edge, for the detail layers")
     parser.add_argument("--coarse", required=True, help="abstract with grown shapes, for the other layers")
-    parser.add_argument("--def", dest="def_file", required=True,
-                        help="the block's DEF, for the design-rule width of its obstructions")
     parser.add_argument("--detail-layers", nargs="+", required=True)
     parser.add_argument("--closed-layers", nargs="*", default=[],
                         help="detail layers closed over the whole edge band")
@@ -202,31 +164,16 @@ def main():
         fail(f"{len(near)} obstructions on {pin_layer} touch a pin or lie in its line-end keep-out, "
              f"first: " + "; ".join(near[:5]))
 
-    # An obstruction that the block's rule-width obstructions cover takes
-    # their width. They never overlap, so their areas add.
-    blockages = rule_width_blockages(args.def_file)
-    ruled = {}
-    for rect in kept:
-        widths = set()
-        covered = 0
-        for layer, rule_width, *box in blockages:
-            if layer == rect[0] and overlaps(box, rect[1:]):
-                widths.add(rule_width)
-                covered += area(common(box, rect[1:]))
-        if widths and covered == area(rect[1:]) and len(widths) == 1:
-            ruled[rect] = widths.pop()
     out = ["", "  OBS"]
-    group = None
-    for rect in sorted(kept, key=lambda r: (r[0], ruled.get(r, 0))):
-        if (rect[0], ruled.get(rect)) != group:
-            group = (rect[0], ruled.get(rect))
-            width = f" DESIGNRULEWIDTH {group[1] / NM:g}" if group[1] else ""
-            out.append(f"    LAYER {rect[0]}{width} ;")
+    layer = None
+    for rect in sorted(kept, key=lambda r: r[0]):
+        if rect[0] != layer:
+            layer = rect[0]
+            out.append(f"    LAYER {layer} ;")
         out.append("     RECT  {:g} {:g} {:g} {:g} ;".format(*(v / NM for v in rect[1:])))
     open(args.out, "w").write(text[:start] + "\n".join(out) + text[end:])
     print(f"join_abstract.py: {len(pins)} pins on {pin_layer}, {len(kept)} obstructions, {dropped} inside pins "
-          f"dropped, none in a pin's keep-out, {len(ruled)} of {len(blockages)} rule-width obstructions "
-          f"kept as such, {len(args.closed_layers)} layers closed over {args.band:g} um")
+          f"dropped, none in a pin's keep-out, {len(args.closed_layers)} layers closed over {args.band:g} um")
 
 
 if __name__ == "__main__":

@@ -70,58 +70,65 @@ source $stage_dir/floorplan_pins.tcl
 
 # Other nets keep off the pins' layer over the band, beside each pin and past
 # its end, so that the top's wire, which ends on the pin, meets only the
-# pin's own metal there. The obstructions count as wires of the least width,
-# so the pins keep the ordinary spacing from them.
+# pin's own metal there. The obstructions are strips of the least width on
+# the layer's tracks, because a wider obstruction asks the wide-metal
+# spacing of every wire beside it.
 if {[info exists pin_reserve_depth]} {
     set beside [ord::microns_to_dbu $pin_reserve_beside]
     set along [ord::microns_to_dbu $pin_reserve_along]
-    set columns {}
-    set caps {}
+    set pin_columns {}
+    set strips {}
     foreach bterm [$block getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 if {[$box getTechLayer] eq $pin_layer && [$box yMin] < $depth} {
-                    lappend columns [list [expr {[$box xMin] - $beside}] [expr {[$box xMax] + $beside}]]
-                    lappend caps [list [$box xMin] [expr {[$box yMax] + $along}] [$box xMax] $depth]
+                    lappend pin_columns [list [expr {[$box xMin] - $beside}] [expr {[$box xMax] + $beside}]]
+                    lappend strips [list [$box xMin] [expr {[$box yMax] + $along}] [$box xMax] $depth]
                 }
             }
         }
     }
-    # Below each strap column, up to the strap's spacing, the obstruction
-    # stops at the keep-out of the pins beside it.
-    set boxes $caps
-    foreach column $strap_columns {
-        lassign $column low high bottom
-        foreach pin_column $columns {
-            lassign $pin_column pin_low pin_high
-            if {$pin_high > $low && $pin_low < $high} {
-                if {$pin_low <= $low} {
-                    set low $pin_high
-                } else {
-                    set high $pin_low
-                }
+    set pins [llength $strips]
+
+    # One strip on each track: a track beside a pin gives its strip
+    # the pin's keep-out, and a track within a strap's spacing ends its strip
+    # that spacing below the strap.
+    set grid [$block findTrackGrid $pin_layer]
+    foreach x [$grid getGridX] {
+        set left [expr {$x - $pin_width / 2}]
+        set right [expr {$left + $pin_width}]
+        set own 0
+        foreach column $pin_columns {
+            lassign $column low high
+            if {$right <= $low || $left >= $high} {
+                continue
+            }
+            if {$left < $low} {
+                set right $low
+                set left [expr {$low - $pin_width}]
+            } elseif {$right > $high} {
+                set left $high
+                set right [expr {$high + $pin_width}]
+            } else {
+                set own 1
             }
         }
-        if {$bottom - $strap_spacing > 0 && $high > $low} {
-            lappend boxes [list $low 0 $high [expr {$bottom - $strap_spacing}]]
+        if {$own} {
+            continue
+        }
+        set top $depth
+        foreach strap $straps {
+            lassign $strap low high bottom
+            if {$right > $low && $left < $high} {
+                set top [expr {min($top, $bottom - $strap_spacing)}]
+            }
+        }
+        if {$top > 0} {
+            lappend strips [list $left 0 $right $top]
         }
     }
-    set columns [concat $columns [lmap column $strap_columns {lrange $column 0 1}]]
-    set free_from 0
-    foreach column [lsort -integer -index 0 $columns] {
-        lassign $column low high
-        if {$low > $free_from} {
-            lappend boxes [list $free_from 0 $low $depth]
-        }
-        set free_from [expr {max($free_from, $high)}]
+    foreach strip $strips {
+        odb::dbObstruction_create $block $pin_layer {*}$strip
     }
-    set die_width [[$block getDieArea] xMax]
-    if {$free_from < $die_width} {
-        lappend boxes [list $free_from 0 $die_width $depth]
-    }
-    foreach box $boxes {
-        set obstruction [odb::dbObstruction_create $block $pin_layer {*}$box]
-        $obstruction setEffectiveWidth $pin_width
-    }
-    puts "pins: [llength $caps] pins, [llength $boxes] obstructions on [$pin_layer getName] over the band"
+    puts "pins: $pins pins, [llength $strips] obstructions on [$pin_layer getName] over the band"
 }

@@ -114,7 +114,45 @@ because the bottom 2.4 um of the partition lost M5 for other nets. Its
 hold of 5.5 ps is within the hold margin of 10 ps that the flow aims for.
 The whole sign-off runs of both levels judge the result.
 
-4. Not checked
+4. The partition's whole sign-off, and strips in place of boxes
+================================================================
+
+The partition of layout d, with the view of f, went through its whole
+sign-off (``signoff run signoff/sbu_part.toml -j 6 --record``). It failed two
+checks out of 28:
+
+::
+
+    rules/Metal_Spacing/M5  9: bc_data[105] and obstruction: at 39.492 1.118 um,
+        bc_data[168] and obstruction: at 31.452 2.418 um and 7 more
+    hold/func/FF  -0.008599 ns, bc_rd_word[2] to u_bc_in.rd_word[2]$_DFF_P_/D;
+        103 of 31797 endpoints miss
+
+The routing check takes an obstruction at its own width. The band's boxes
+were up to 0.5 um wide, so a wire beside or past one needs the wide-metal
+spacing of 0.072 um, whatever design-rule width the database gives the box.
+The router had kept 24 nm. The band is now closed by strips of the least
+width (24 nm), one on each M5 track, so every wire and pin keeps the
+ordinary spacing from them. A strip beside a pin moves 1 nm out of the
+pin's keep-out, and a strip within a strap's spacing ends that spacing
+below the strap. The design-rule width and the view's copy of it were
+dropped. A first set of strips, cut area by area, overlapped where two
+areas met and merged into 34 nm shapes in the view; the top's router then
+read 88 spacing markers at them. Strips placed track by track never touch.
+
+Every one of the 103 hold misses starts at an input port. The ports' budget
+counts from a register near the mean clock arrival. With sign-off's
+parasitics that register was clocked 10 ps earlier than in the flow, and
+the input buffers were 4 ps faster, so the flow passed these paths with
+5.5 ps and sign-off missed them by 8.6 ps. The layout SDC now sets the
+inputs' minimum delay 20 ps below the budget, so the flow repairs their
+hold with that margin. Sign-off's own SDC is unchanged.
+
+The partition then routed with no marker at 13.3 ps WNS and 8.8 ps hold
+(route stage, the inputs timed 20 ps early), and the view held no M5
+obstruction wider than 24 nm in the band other than the straps.
+
+5. Not checked
 ==============
 
 The top's drc was not run on layout f alone; the whole runs include it.
