@@ -17,7 +17,7 @@ include tools/eqcheck.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all part top route-part final-part route-top eco-top final-top bumps check-bumps counts images check-floorplan check-floorplan-part check-floorplan-top \
-    check-floorplan-case clean-part clean-top FORCE
+    check-floorplan-case check-view-case clean-part clean-top FORCE
 
 all: part top
 
@@ -384,6 +384,19 @@ check-floorplan-case: | $(PART)
 	  --limits signoff/sbu_part.limits.toml --checks keepout,pins,orientation,layers \
 	  > $(BUILD)/floorplan_case.log
 	grep -qxF -f $(FLOORPLAN_CASE)/expect.txt $(BUILD)/floorplan_case.log
+
+# The view's join must stop on an obstruction 24 nm beside a pin, and keep
+# one 25 nm away and one inside a pin.
+VIEW_CASE := tests/cases/view_pin_keepout
+
+check-view-case: | $(PART)
+	! $(PYTHON) flow/join_abstract.py $(VIEW_CASE)/detail.lef --coarse $(VIEW_CASE)/coarse.lef \
+	  --detail-layers $(ABSTRACT_DETAIL_LAYERS) --closed-layers $(ABSTRACT_CLOSED_LAYERS) \
+	  --band $(ABSTRACT_BAND) --end-keepout $(ABSTRACT_END_KEEPOUT) --out $(BUILD)/view_case.lef \
+	  > $(BUILD)/view_case.log 2>&1
+	@while read -r line; do grep -qF -e "$$line" $(BUILD)/view_case.log \
+	  || { echo "$(VIEW_CASE): '$$line' not found"; exit 1; }; done < $(VIEW_CASE)/expect.txt
+	@echo "$(VIEW_CASE): the join stopped as expected"
 
 clean-part:
 	rm -rf $(PART)
