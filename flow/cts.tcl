@@ -122,8 +122,12 @@ dict for {memory pins} $memory_groups {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts_buffers end]] \
         "clkbuf_memory_[incr memory_buffers]"]
     # Placed by the leaf buffer, among the rows and their full grid, rather
-    # than in the memory's halo where its current would meet few straps.
-    $buffer setLocation [[$leaf_buffer getBBox] xMin] [[$leaf_buffer getBBox] yMin]
+    # than in the memory's halo where its current would meet few straps. It
+    # stands two rows away, on a rail of its own, because two of the
+    # strongest buffers side by side on one rail gave the partition's worst
+    # drop (0.3026% against 0.3%).
+    set rows_away [expr {2 * [[$leaf_buffer getMaster] getHeight]}]
+    $buffer setLocation [[$leaf_buffer getBBox] xMin] [expr {[[$leaf_buffer getBBox] yMin] + $rows_away}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
     set memory_net [odb::dbNet_create $block "[$buffer getName]_net"]

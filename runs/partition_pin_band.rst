@@ -152,7 +152,27 @@ The partition then routed with no marker at 13.3 ps WNS and 8.8 ps hold
 (route stage, the inputs timed 20 ps early), and the view held no M5
 obstruction wider than 24 nm in the band other than the straps.
 
-5. Not checked
+5. The second and third whole runs
+==================================
+
+The partition of the strips (run 29 in the table of runs) passed routing,
+slack (setup +19.1 ps, hold +8.0 ps over every mode and corner), drc, lvs
+and 23 other checks, and failed only ir:
+
+::
+
+    fail drop/VDD: 0.30257 % (at most 0.3), 2.12 mV at clkbuf_memory_5 (51.516, 43.47)
+
+In run 28 the same grid had dropped 0.238% at a memory. This time the
+worst point was the memory's own clock buffer (the strongest of the tree)
+standing next to the leaf buffer that feeds it, clkbuf_leaf_494_clk, on
+the same rail within one strap interval. Only two points of the partition
+dropped more than 0.27%, both there. The tree stage now places each
+memory's buffer two rows from its leaf buffer, on a rail of its own. The
+partition then routed with no marker at 8.6 ps WNS and 9.1 ps hold
+(run 30), and its whole sign-off was started again on that layout.
+
+6. Not checked
 ==============
 
 The top's drc was not run on layout f alone; the whole runs include it.

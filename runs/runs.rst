@@ -41,4 +41,7 @@ Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   D
 25   sbu       sign-off    4       21.6        n/a        10.1      n/a        0     71,541        top_fourth_signoff.rst
 26   sbu_part  route       4       6.4         0.0        5.5       5 edges    0     96,150        partition_pin_band.rst
 27   sbu       route       4       28.0        0.0        9.9       52 edges   0     105,408       partition_pin_band.rst
+28   sbu_part  sign-off    4       12.7        n/a        -8.6      n/a        0     79,737        partition_pin_band.rst
+29   sbu_part  sign-off    4       19.1        n/a        8.0       n/a        0     79,737        partition_pin_band.rst
+30   sbu_part  route       4       8.6         0.0        9.1       n/a        0     96,321        partition_pin_band.rst
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================
