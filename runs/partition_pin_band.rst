@@ -172,6 +172,27 @@ memory's buffer two rows from its leaf buffer, on a rail of its own. The
 partition then routed with no marker at 8.6 ps WNS and 9.1 ps hold
 (run 30), and its whole sign-off was started again on that layout.
 
+That run (run 31, layout of commit ``e4969e8``, partition GDS sha256
+``7438593b...``) ended in SIGNOFF PASS with 28 checks passed, and frozen,
+antenna, rebuilt, levels, faults and record not applicable. Its figures are
+given in this table.
+
+===========================  =====================================
+Figure                       Run 31
+===========================  =====================================
+Setup, worst mode and corner +15.0 ps (func, SS)
+Hold, worst mode and corner  +8.7 ps (FF)
+IR drop                      0.254% VDD, 0.254% VSS (limit 0.3%)
+Power at the workload        132.7 mW
+Clock latency / skew         291.1 ps / 30.9 ps, port skew 9.8 ps
+Routing                      0 router markers, all six items pass
+drc                          no marker on 76 of 377 windows
+Mutants                      29 of 30, control 18 of 20
+Coverage                     100% lines, 100% branches
+die_area_um2 goal            36,952 (at most 36,952)
+bench_coord_rate             0.2417
+===========================  =====================================
+
 6. Not checked
 ==============
 

@@ -43,5 +43,7 @@ Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   D
 27   sbu       route       4       28.0        0.0        9.9       52 edges   0     105,408       partition_pin_band.rst
 28   sbu_part  sign-off    4       12.7        n/a        -8.6      n/a        0     79,737        partition_pin_band.rst
 29   sbu_part  sign-off    4       19.1        n/a        8.0       n/a        0     79,737        partition_pin_band.rst
-30   sbu_part  route       4       8.6         0.0        9.1       n/a        0     96,321        partition_pin_band.rst
+30   sbu_part  route       4       8.6         0.0        9.1       2 edges    0     96,321        partition_pin_band.rst
+31   sbu_part  sign-off    4       15.0        n/a        8.7       n/a        0     79,737        partition_pin_band.rst
+32   sbu       route       4       28.3        0.0        10.2      0 edges    0     104,493       partition_pin_band.rst
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================

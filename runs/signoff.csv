@@ -16,15 +16,15 @@ sbu,timed_endpoints,166388
 sbu,wire_length_um,949340
 sbu_part,bench_coord_rate,0.2417
 sbu_part,bench_cycles,67790
-sbu_part,cell_area_um2,12804.4
+sbu_part,cell_area_um2,12795.7
 sbu_part,core_area_um2,36060.4
 sbu_part,die_area_um2,36951.6
 sbu_part,excepted_endpoints,0
 sbu_part,exceptions,6
-sbu_part,hold_slack_ns,0.007959
+sbu_part,hold_slack_ns,0.008707
 sbu_part,period_ns,0.833
-sbu_part,power_mw,132.757
-sbu_part,setup_slack_ns,0.019111
+sbu_part,power_mw,132.695
+sbu_part,setup_slack_ns,0.015022
 sbu_part,synth_cells,79737
 sbu_part,timed_endpoints,128607
-sbu_part,wire_length_um,631209
+sbu_part,wire_length_um,632334
