@@ -651,15 +651,17 @@ over the cell's own V0 contact, which the kit's rules forbid.
 The top reaches each partition pin on M5 from outside the partition. Each
 partition pin is an M5 rectangle 2.16 um long, the depth of the top's pin
 band, and the partition keeps M5 over a 2.4 um band along its south edge for
-the pins alone. Routing obstructions fill the band between the pins, 25 nm
-clear of each pin's sides, with a cap on each pin's track from 49 nm past
-its end, so the pin's own net leaves it by a via. The clearances come from
-the M5 line-end keep-out of the technology LEF (0.02425 um beside the line
-end and 0.048 um along it). The straps that cross the band keep the
-wide-metal spacing of 0.072 um from the pins, and the band below each strap
-is closed too. In the partition's view the M5 band then holds the pins, the
-obstructions and the straps, as the partition's own database has them, and
-M1 to M4 are closed over the band.
+the pins alone. Routing obstructions of the least M5 width (24 nm), one on
+each M5 track, close the band between the pins, 25 nm clear of each pin's
+sides, with a cap on each pin's track from 49 nm past its end, so the pin's
+own net leaves it by a via. The clearances come from the M5 line-end
+keep-out of the technology LEF (0.02425 um beside the line end and 0.048 um
+along it). The obstructions are strips rather than boxes because a wider
+obstruction asks the wide-metal spacing of every wire beside it. The straps
+that cross the band keep the wide-metal spacing of 0.072 um from the pins,
+and the band below each strap is closed too. In the partition's view the M5
+band then holds the pins, the strips and the straps, as the partition's
+own database has them, and M1 to M4 are closed over the band.
 The partition grid uses M2 rails and M5 and M6 straps, with its supply pins on
 M6. The top adds M7 straps over the partitions and M8 and M9 straps. The grid is
 fed from bumps in a 50 um array over the whole outline, VDD and VSS in a
