@@ -86,7 +86,7 @@ The findings R1 to R10 are listed below.
        it. The divider is reset by the synchronized core reset, which fixes
        its phase after each release.
      - Placed timing of the AXI ports in runs 6 to 8 of the Table of runs,
-       sign-off timing in func, bist and tap (planned), test=axi, and
+       sign-off timing in func, bist and tap (the top's run 25), test=axi, and
        test=resets with rst_n during an AXI transfer
    * - R7
      - The kit's models of fakeram_256x128 and fakeram_256x64 OR each write
@@ -98,8 +98,8 @@ The findings R1 to R10 are listed below.
      - test=bist clean, and the eight runs that corrupt one macro of each type
        in a partition and at the top (same_key, bubbles, sparse, axi, resets,
        tap, fault and corners) on the RTL, each reading the whole BIST_STATUS
-       word over AXI4-Lite and through the TAP, the same on the final netlist
-       (planned)
+       word over AXI4-Lite and through the TAP, and on the final netlists the
+       50 runs of make check-bist-netlist
    * - R8
      - Clock insertion was split 250 ps top and 250 ps partition. A trunk of at
        least 538 um takes about 240 ps on M7 and 300 ps on M5, and a
@@ -109,8 +109,8 @@ The findings R1 to R10 are listed below.
      - 240 ps for the top on an M7 trunk, 370 ps for the partition and 40 ps
        of margin, with the clock pin at the middle of each partition's south
        edge.
-     - The flat clock insertion and skew check after clock tree synthesis
-       (planned)
+     - The flat clock insertion and skew check (make check-clock) on the
+       routed layouts, last on that of runs 31 and 32
    * - R9
      - With VDD and VSS bumps in a checkerboard on the 50 um array, each rail
        has one bump per 5,000 um2, about twice the drop of an array with 50 um
@@ -118,7 +118,8 @@ The findings R1 to R10 are listed below.
      - moderate
      - Each bump is fed as its pad footprint on M9, and the shares are 2.1% for
        the top and 0.3% for a partition at workload power.
-     - The ir check at both levels (planned)
+     - The ir check at both levels, in the partition's sign-off run 31 and
+       the top's run 25
    * - R10
      - Counting hold buffers on the 1,914 macro input pins and delay lines of
        about 30 cycles, a partition of 116 um by 261 um starts at 67%
@@ -175,8 +176,8 @@ listed below in the same form.
      - test=resets (rst_n asserted in each clk cycle of an AXI write and of a
        read), with the bench's check that every axi_clk_out phase outside
        test mode lasts a whole clk period, which fails on a divider cleared
-       straight from rst_n; sign-off timing of the axi_clk pulse width
-       (planned)
+       straight from rst_n; sign-off timing of the axi_clk pulse width in
+       the top's slack check, run 25
    * - C4
      - A row with coordinates in two tiles gives one dQ record per tile. A
        receiver that expects one record per row keeps only one of them and
