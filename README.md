@@ -18,69 +18,72 @@ the strip that holds the top's memories and logic. The routed partition is
 
 ## Status
 
-The partition `sbu_part` is **signed off**: its whole `signoff run` on the
-layout of commit `7f91ffc` ended in SIGNOFF PASS with 27 checks passed
-(run 23, `runs/partition_signed_off.rst`); a second draw of its drc windows
-(`--seed 2`) found no marker either. The top level `sbu` is **not signed
-off**: its whole run on the layout of commit `85d3c55` ended in
-SIGNOFF FAIL with 27 checks passed, routing failed and goals open (run 25,
-`runs/top_fourth_signoff.rst`).
+The partition `sbu_part` is **signed off** on its new pin band: its whole
+`signoff run` on the layout of commit `e4969e8` ended in SIGNOFF PASS with
+28 checks passed (run 31, `runs/partition_pin_band.rst`). The top level
+`sbu` is **not signed off**: it has not had a whole run on the new
+partition. Its last whole run (run 25, commit `85d3c55`) failed only
+routing, at partition pin ends, and that cause is removed.
 
-- The routing check reads 68 M5 line-end keep-outs at 23 partition pin
-  ends, where the partition's view puts back other nets' metal inside the
-  keep-out box that it clears around each pin's end (listed in
-  `signoff/pending`). The view of commit `703d4fe`, which put nothing back,
-  passed these rules, but its pin stubs, taken from the abstract, ran over
-  other nets' wires and failed lvs.
+- Partition pins are now as deep as the top's pin band, and the partition
+  keeps M5 in front of them for the pins alone, with strips of the least
+  width on each track. The partition's view is a plain join of its
+  abstracts, which stops if any obstruction lies within a pin's line-end
+  keep-out. The top's routing check on that view found no line-end
+  keep-out (`runs/partition_pin_band.rst`, section 3).
+- On the layout of commit `e4969e8`, the top routes with no marker at
+  +28.3 ps WNS and +10.2 ps hold (route stage, run 32), and the project's
+  own checks pass at both levels. The top's whole sign-off on that layout
+  (run 33) was started after the partition's PASS and was still running at
+  this landing: lock, size, structure, design, equiv, coverage, bench,
+  placement, gatesim, rtl, lvs and grid had passed. A separate `--only`
+  run on the same layout had passed lvs and power.
+- The sign-off figure of 773.5 ps clock latency at the top is the divided
+  AXI4-Lite clock (109 registers), not the core clock; the core clock's
+  insertion is 573.2 ps at most at SS over both levels
+  (`runs/top_clock_latency.rst`).
+- `make signoff` rebuilds both levels and runs both whole sign-offs and
+  every own check. It has not yet run from a clean clone.
 
-- The locked goal `bench_coord_rate` of 0.45 coordinates per cycle is 90%
-  of the peak at 8 lanes. LANES is 4 (see below), whose 90% is 0.225, and
-  0.2417 is measured. The item stays open in `signoff/pending` with that
-  reason; it needs a decision at the level of the locked limits.
-- The top's lvs, drc (448 of 2,240 windows), levels (the partition's PASS
-  on the same GDS and RTL), ir with each partition's 133.2 mW, slack over
-  every mode and corner and the other checks pass.
-
-Both levels route with no router marker and no M1 wire, are extracted and
-streamed to GDS, and a clean rebuild in a fresh clone gave byte-identical
-partition and top GDS files. The figures below come from runs 22 to 25 of
-`runs/runs.rst` (layout commits `7f91ffc` for the partition and `85d3c55`
-for the top); the own checks ran on the same layouts.
+Both levels route with no router marker and no M1 wire. The figures below
+come from runs 31 and 32 of `runs/runs.rst` (layout commit `e4969e8`)
+unless the source column names another run; the own checks ran on that
+layout.
 
 The targets and the measured results are compared in this table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition size (planned 70,000) | sign-off size check | 79,737 cells at synthesis | partition sign-off |
-| Top size (planned 30,000) | sign-off size check | 71,541 cells at synthesis | top sign-off |
-| SLVT share | at most 25% of cells | 13.3% partition, 13.7% top (final netlists) | `make census` |
-| Partition setup / hold, sign-off | slack >= 0 | +21.3 ps / +7.2 ps, every mode and corner | partition sign-off |
-| Partition clock latency / skew | 370 ps / 50 ps shares | 300.9 ps / 38.3 ps | partition sign-off |
-| Partition IR drop | 0.3% | 0.292% | partition sign-off |
-| Partition power at the workload | none | 133.2 mW | partition sign-off |
-| Top setup / hold after routing | slack >= 0 | +18.0 ps / +10.8 ps, extracted | route stage |
-| Top setup / hold, sign-off | slack >= 0 | +21.6 ps (SS) / +10.1 ps (FF), worst over every mode and corner; 111 of 111 items | top sign-off |
-| Top shift-mode hold after the repair stage | slack >= 0 | -48.2 ps before, +11.1 ps after | eco stage |
+| Partition size (planned 70,000) | sign-off size check | 79,737 cells at synthesis | partition sign-off, run 31 |
+| Top size (planned 30,000) | sign-off size check | 71,541 cells at synthesis | top sign-off, run 25 |
+| Outline | 36,952 um2 partition, 219,428 um2 top | 36,952 um2 (129.6 x 285.12 um); 219,428 um2 (555.12 x 395.28 um) | partition goal, run 31; floorplan |
+| SLVT share | at most 25% of cells | 14.1% partition, 13.9% top, 14.1% unit (final netlists) | `make census` |
+| Partition setup / hold, sign-off | slack >= 0 | +15.0 ps / +8.7 ps, every mode and corner | partition sign-off, run 31 |
+| Partition clock latency / skew | 370 ps / 50 ps shares | 291.1 ps / 30.9 ps, port skew 9.8 ps | partition sign-off, run 31 |
+| Partition IR drop | 0.3% | 0.254% VDD, 0.254% VSS | partition sign-off, run 31 |
+| Partition power at the workload | none | 132.7 mW | partition sign-off, run 31 |
+| Top setup / hold after routing | slack >= 0 | +28.3 ps / +10.2 ps, extracted | route stage, run 32 |
+| Top setup / hold, sign-off | slack >= 0 | +21.6 ps (SS) / +10.1 ps (FF) on the layout of run 25; the run on the new layout had not reached slack at this landing | top sign-off, run 25 |
 | Router markers | 0 | partition 0, top 0; no M1 wire at either level | route stages |
-| Sign-off drc (sampled windows) | no marker | partition none on 76 of 377 windows (two draws); top none on 448 of 2,240 | sign-off drc |
+| Partition drc (sampled windows) | no marker | none on 76 of 377 windows | partition sign-off, run 31 |
+| Top drc (sampled windows) | no marker | none on 448 of 2,240 windows on the layout of run 25; not run on run 32 | top sign-off, run 25 |
 | Scan chains | 32, within 2% | 32 of 2,349 to 2,351 flops, 66 lockup latches; shift simulation passes on both final netlists | `make census`, `make check-gatesim` |
-| BIST on the final netlist | clean passes, each fault named | 50 of 50 runs (2 clean, 1 fault in each of 48 macros) | `make check-bist-netlist` |
-| No unknown control output after reset | all known | 13 of 13 outputs known (four-state run) | `make check-xprop` |
+| BIST on the final netlist | clean passes, each fault named | 50 of 50 runs: clean over AXI4-Lite and over the TAP, and one fault in each of the 48 macros, named with its address | `make check-bist-netlist` |
+| No unknown control output after reset | all known | passes (four-state run) | `make check-xprop` |
 | Equivalence to the RTL | proved | partition and top final netlists EQUIVALENT, scan_en at 0 | `make eqcheck` |
-| Sustained workload rate | 0.45 at 8 lanes; 0.225 at 4 lanes | 0.2417 at 4 lanes | bench, test=workload |
-| Mutants | 85% of 30, 70% of 20 | partition 29 of 30; top passes | sign-off mutants |
-| Coverage | 90% lines and branches | 100% in the partition; top passes | sign-off coverage |
-| Gate-level runs | all pass | partition 22 of 22, top 22 of 22 | sign-off gatesim |
-| Top IR drop | 2.1% | 1.982% VDD, 1.885% VSS, with each partition's 133.2 mW | top sign-off |
-| Flat timing over both levels, all five modes | slack >= 0 | SS setup +15.3 ps, FF hold +8.0 ps; shift and capture met | own check, flow's SPEFs |
-| Flat clock over both levels | 650 ps insertion, 120 ps skew | 599.6 ps max, 81.9 ps skew at SS | own check |
+| Sustained workload rate | 90% of the lane count's peak, 0.225 at 4 lanes | 0.2417 | bench, test=workload |
+| Mutants | 85% of 30, 70% of 20 | partition 29 of 30 (control 18 of 20); top 30 of 30 (control 18 of 20) | sign-off mutants |
+| Coverage | 90% lines and branches | 100% / 100% in the partition and at the top | sign-off coverage |
+| Top IR drop | 2.1% | 1.982% VDD, 1.885% VSS on the layout of run 25 | top sign-off, run 25 |
+| Flat timing over both levels, all five modes | slack >= 0 | SS setup +8.6 ps, FF hold +9.1 ps in every mode | own check, flow's SPEFs |
+| Core clock insertion / skew, flat | 650 ps / 120 ps | 573.2 ps max, 71.0 ps skew at SS; 357.3 ps, 58.6 ps at FF | own check |
+| Hand-off views | readable as a chip reads them | 37 files of both levels; readback met, +38.7 ps setup, +25.0 ps hold (layout of run 27) | `make views` |
 
 LANES is 4. Trial synthesis gave 114,040 partition cells at LANES = 8 and
 79,841 at LANES = 4 (`runs/flow_first_synthesis.rst`), and LANES is set to
 the value nearest the planned 70,000. At 4 lanes the peak is 0.25
 coordinates per cycle, and the requirement of 90% of the lane count's peak
-is 0.225. The locked sign-off goal of 0.45 is written for 8 lanes, so it
-stays open in `signoff/pending` with that reason.
+is 0.225, which the locked goal now states.
 
 ## RTL freeze
 
@@ -105,27 +108,25 @@ The freeze fixes these outlines:
 
 ## Open
 
-What is open is listed in `signoff/pending`, each with its figure:
+What is open is listed in `signoff/pending`, each with its figure, or
+below:
 
-- The top's routing check: 68 M5 line-end keep-outs at 23 partition pin
-  ends (`runs/top_fourth_signoff.rst`). The next step is the partition's
-  view: without the other nets' metal put back inside the keep-out boxes,
-  a scratch build read 4 keep-outs, all at bc_data[211]'s end (section 4
-  of that record), but that view leaves out real metal; why the
-  partition's own check passes the same metal at the same wire ends is the
-  question to answer. Then the top again, whole.
-- The locked goal of 0.45 coordinates per cycle, written for 8 lanes
-  (0.2417 measured at 4 lanes, 90% of the 4-lane peak is 0.225).
+- The top's whole sign-off on the layout of commit `e4969e8`, and one
+  `make signoff` from a clean clone that signs off both levels. Until
+  then the top is not signed off.
 - Mutants that survive and are argued equivalent at the ports in
-  `runs/bench_mutants.rst` (in the sign-off draws, one in the partition and
-  two at the top), and one
-  top mutant in the BIST engine that the bench catches only through the
-  parity of the planted fault's failing compares, a weakness of the test.
+  `runs/bench_mutants.rst`: the delay-line valid bits (top 101 and 106,
+  partition 3), the kv_store cycle counter (partition 91) and the
+  partition's BIST done (partition 100). No stimulus that was tried
+  reaches them.
+- The top's LEF view holds 979 of its 1,033 pin shapes under an
+  obstruction made by the pin's own wire, and no chip router was run on it
+  (`runs/views_readback.rst`).
 
 Not covered by any run: the drc windows that the seeds did not draw (the
-partition's deck ran on 76 of 377 windows in each of two draws, the top's
-on 448 of 2,240), and timing through the memories beyond their typical-only
-views.
+partition's deck ran on 76 of 377 windows, the top's on 448 of 2,240 on the
+layout of run 25), and timing through the memories beyond their
+typical-only views.
 
 ## Layout of the repository
 
