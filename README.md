@@ -36,7 +36,7 @@ routing, at partition pin ends, and that cause is removed.
   own checks pass at both levels. The top's whole sign-off on that layout
   (run 33) was started after the partition's PASS and was still running at
   this landing: lock, size, structure, design, equiv, coverage, bench,
-  placement, gatesim, rtl, lvs and grid had passed. A separate `--only`
+  placement, gatesim, rtl, lvs, grid and crossings had passed. A separate `--only`
   run on the same layout had passed lvs and power.
 - The sign-off figure of 773.5 ps clock latency at the top is the divided
   AXI4-Lite clock (109 registers), not the core clock; the core clock's
