@@ -37,7 +37,7 @@ routing, at partition pin ends, and that cause is removed.
   (run 33) was started after the partition's PASS and was still running at
   this landing: lock, size, structure, design, equiv, coverage, bench,
   placement, gatesim, rtl, lvs, grid and crossings had passed. A separate `--only`
-  run on the same layout had passed lvs and power.
+  run on the same layout had passed lvs, power and slack.
 - The sign-off figure of 773.5 ps clock latency at the top is the divided
   AXI4-Lite clock (109 registers), not the core clock; the core clock's
   insertion is 573.2 ps at most at SS over both levels
@@ -63,7 +63,7 @@ The targets and the measured results are compared in this table.
 | Partition IR drop | 0.3% | 0.254% VDD, 0.254% VSS | partition sign-off, run 31 |
 | Partition power at the workload | none | 132.7 mW | partition sign-off, run 31 |
 | Top setup / hold after routing | slack >= 0 | +28.3 ps / +10.2 ps, extracted | route stage, run 32 |
-| Top setup / hold, sign-off | slack >= 0 | +21.6 ps (SS) / +10.1 ps (FF) on the layout of run 25; the run on the new layout had not reached slack at this landing | top sign-off, run 25 |
+| Top setup / hold, sign-off | slack >= 0 | 111 of 111 items pass; worst +46.1 ps setup (SS), +10.6 ps hold (FF) over every mode, read from its timing tables | top `--only` run on the layout of run 32 |
 | Router markers | 0 | partition 0, top 0; no M1 wire at either level | route stages |
 | Partition drc (sampled windows) | no marker | none on 76 of 377 windows | partition sign-off, run 31 |
 | Top drc (sampled windows) | no marker | none on 448 of 2,240 windows on the layout of run 25; not run on run 32 | top sign-off, run 25 |
