@@ -16,6 +16,9 @@ SIGNOFF_CHECK_THREADS ?= 4
 SIGNOFF_JOBS_PART     ?= 6
 SIGNOFF_JOBS_TOP      ?= 4
 SIGNOFF_RECORD        ?= --record
+# SIGNOFF_RELEASE=--release applies the release bars to both whole runs, so
+# that one clean run is both the sign-off and the release run.
+SIGNOFF_RELEASE       ?=
 
 SIGNOFF_CHECKS ?= check-flat-timing check-clock check-vt check-utilization check-scan-lengths \
     check-scan-shift-part check-scan-shift-top check-bist-netlist check-xprop check-equivalence \
@@ -46,9 +49,9 @@ signoff:
 	rm -f $(SIGNOFF_DIR)/*.log $(SIGNOFF_RESULTS) $(SIGNOFF_SUMMARY)
 	-$(SIGNOFF_STEP) --name layout -- $(SIGNOFF_MAKE) THREADS=$(SIGNOFF_THREADS) part top
 	-$(SIGNOFF_STEP) --name signoff-sbu_part --after layout --verdict -- \
-	  signoff run signoff/sbu_part.toml -j $(SIGNOFF_JOBS_PART) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/sbu_part
+	  signoff run signoff/sbu_part.toml -j $(SIGNOFF_JOBS_PART) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_DIR)/sbu_part
 	-$(SIGNOFF_STEP) --name signoff-sbu --after layout --verdict -- \
-	  signoff run signoff/sbu.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/sbu
+	  signoff run signoff/sbu.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_DIR)/sbu
 	$(foreach check,$(SIGNOFF_CHECKS),-$(SIGNOFF_STEP) --name $(check) --after layout -- \
 	  $(SIGNOFF_MAKE) -k THREADS=$(SIGNOFF_CHECK_THREADS) $(check)$(signoff_newline))
 	$(PYTHON) checks/signoff_steps.py summary --results $(SIGNOFF_RESULTS) --steps $(SIGNOFF_STEPS) \
