@@ -15,10 +15,11 @@ SIGNOFF_THREADS       ?= 8
 SIGNOFF_CHECK_THREADS ?= 4
 SIGNOFF_JOBS_PART     ?= 6
 SIGNOFF_JOBS_TOP      ?= 4
-SIGNOFF_RECORD        ?= --record
-# SIGNOFF_RELEASE=--release applies the release bars to both whole runs, so
-# that one clean run is both the sign-off and the release run.
+# SIGNOFF_RELEASE=--release applies the release bars to both whole runs.
+# A release compares its figures with runs/signoff.csv and may not write
+# them, so it records nothing: the record comes from an earlier plain run.
 SIGNOFF_RELEASE       ?=
+SIGNOFF_RECORD        ?= $(if $(SIGNOFF_RELEASE),,--record)
 
 SIGNOFF_CHECKS ?= check-flat-timing check-clock check-vt check-utilization check-scan-lengths \
     check-scan-shift-part check-scan-shift-top check-bist-netlist check-xprop check-equivalence \
