@@ -27,6 +27,28 @@ The core clock insertion from the clk pin to any register is at most 650 ps,
 and the skew at most 120 ps. Setup uncertainty is 25 ps and hold uncertainty
 8 ps on all clocks.
 
+The clock enters at the southwest corner. On the release build (the clean
+``make signoff`` run, runs 35 and 37 of the table of runs) the clock tree
+measures as in this table. The flat figures come from the own clock check
+over both levels with the flow's parasitics, and the port figures from the
+top's sign-off clocks check, over the registers that the port budgets count
+from.
+
+======================================  ==========  ==========  ==========
+Figure (core clock, from the clk pin)   SS          TT          FF
+======================================  ==========  ==========  ==========
+Largest insertion to a register, flat   573.2 ps    not run     357.3 ps
+Skew over all registers, flat           71.0 ps     not run     58.6 ps
+Mean arrival, 1,672 port registers      518.7 ps    387.6 ps    312.5 ps
+Port skew at those registers            11.6 ps     11.9 ps     14.3 ps
+======================================  ==========  ==========  ==========
+
+A unit's registers are clocked 0.52 ns after its clk pin at SS on average,
+so the spine must deliver clk to the 16 units with matched arrival at their
+pins; the differences between units add to the skew seen by any path
+between them. axi_clk's mean arrival at its 106 port registers is 729.3 ps
+at SS.
+
 axi_clk changes only on rising edges of clk, and each of its high phases lasts
 one full clk period. While rst_n is low axi_clk is held low. After rst_n rises
 the first rising edge of axi_clk comes at the third rising edge of clk that
@@ -301,14 +323,16 @@ The top's Liberty holds the clock tree inside its arcs, while the port budgets
 of the SDC count from the mean clock arrival at the unit's registers. At the
 chip, the registers on the other side of each port must therefore be clocked
 at that arrival, which is what the matched insertion on the spine provides.
-The arrivals written with the views are given in this table.
+The arrivals written with the views of the release build (``make views`` on
+the build of the clean ``make signoff`` run, runs 35 to 37 of the table of
+runs, with the flow's parasitics) are given in this table.
 
 =======  ===========  ===========  ===========
 Clock    SS (ps)      TT (ps)      FF (ps)
 =======  ===========  ===========  ===========
-clk      504.2        382.1        311.6
-axi_clk  735.3        537.2        425.3
-tck      27.5         21.6         18.2
+clk      484.9        365.5        297.0
+axi_clk  700.2        511.0        404.0
+tck      28.4         22.1         18.5
 =======  ===========  ===========  ===========
 
 The divider is inside the model, which times the AXI registers from its clk
@@ -382,3 +406,31 @@ edge, and the clock pin is at the southwest corner. The unit routes signals on
 M2 to M7, reaches the cells' pins on M1 through V1, and leaves M8 and M9 to power, which is fed from bumps at 50 um pitch
 over the whole outline with VDD and VSS in a checkerboard. The floorplan and its
 derivation are in the Specification, section 6.
+
+10.1 Power
+----------
+
+The figures below come from the whole sign-off runs of the clean
+``make signoff`` run (runs 35 and 37 of the table of runs), at the
+sustained workload of the bench at TT, with the memories' power as their
+Liberty views and the Specification, section 7.4, state it (an estimate).
+
+=========================  =====================  ==============================
+Figure                     sbu_part               sbu (four partitions included)
+=========================  =====================  ==============================
+Power at the workload      132.7 mW               625.7 mW
+Static IR drop, VDD        0.254% (limit 0.3%)    1.975% (limit 2.1%)
+Static IR drop, VSS        0.254% (limit 0.3%)    1.879% (limit 2.1%)
+=========================  =====================  ==============================
+
+The drops of the two grids add (Specification, section 7.4): at the
+workload the unit uses at most 1.975% + 0.254% = 2.23% from a bump to a
+cell, against the 2.4% that the 3% limit at 1.25 times the workload leaves
+at workload power. Each check assumes ideal supplies at its feed points:
+the top's at the footprints of its 44 VDD and 44 VSS bumps on the M9
+straps (792 points a rail), the partition's at its M6 supply pins. The chip
+must therefore bring VDD and VSS to every bump of the 11 by 8 array at
+50 um pitch, VDD and VSS in a checkerboard as the Specification, section
+6.4, places them, and deliver about 0.9 A a rail at 0.7 V to one unit at
+the workload, some 20 mA a bump on average. The drop of the chip's own
+grid and package up to the bumps is not part of these figures.

@@ -692,13 +692,15 @@ core straps also feed the rail of the row beside each memory.
 6.5 Partition boundary
 ----------------------
 
-The partition pins are M5 shapes 0.024 um wide and 0.192 um long, at least
+The partition pins are M5 shapes 0.024 um wide and 2.16 um long, at least
 three tracks apart. The partition keeps M1 to M4 and M6 0.32 um clear of its
-south edge, so it reaches its pins only on their own M5 tracks, and the top
-reaches them from below. The top routes below M6 only in a 2.16 um band along
-that edge and crosses the partitions on M6 and M7. The partition's view
-holds its exact shapes in that band on M1 to M5 and grown shapes on M6,
-with its own wires into the pins cut back to the pins' tops.
+south edge and M5 over its 2.4 um pin band for the pins alone (section 6.4),
+so it reaches its pins only on their own M5 tracks, and the top reaches them
+from below. The top routes below M6 only in a 2.16 um band along that edge
+and crosses the partitions on M6 and M7. The partition's view is a plain
+join of two abstracts of the routed partition: one with its exact shapes
+within the band, for the layers that the top uses there, and one with grown
+shapes that leaves the top the gaps between the partition's M6 wires.
 
 7 Budgets
 =========

@@ -24,6 +24,12 @@ sbu_part    ``7438593b767fe771``        run 31, the partition's last sign-off
 sbu         ``b567df543424ed81``        run 32, the top's last route
 ==========  ==========================  =====================================
 
+The top's whole run on the same layout, started in the previous session
+as ``signoff run signoff/sbu.toml -j 4 --record`` (run 33), had passed 15
+checks (lock, size, structure, design, equiv, coverage, bench, placement,
+gatesim, rtl, lvs, grid, crossings and mutants among them) when the end of
+the session stopped it. It has no verdict and wrote no figure.
+
 A first attempt at commit ``7006eb4`` (run 34) asked both sign-off runs for
 the release bars as well (``SIGNOFF_RELEASE=--release``). The command refused
 at once, at both levels::
@@ -142,3 +148,72 @@ The clocks check's latency of 729.3 ps is the mean arrival at SS of the
 109 registers on the layout of run 25). The core clock's mean arrival at its
 1,672 port registers is 518.7 ps at SS, 387.6 ps at TT and 312.5 ps at FF,
 with a port skew of 11.6, 11.9 and 14.3 ps (limit 41.65 ps).
+
+5. Own checks and the target's summary
+======================================
+
+After the two sign-off runs, ``make signoff`` ran the project's own checks
+on the same build with 4 threads. All passed, and the target ended with
+``make signoff: PASS, 15 of 15 steps passed``. Its summary
+(``build/signoff/summary.txt``) read::
+
+    Step                   Result   Exit  Minutes  Detail
+    layout                 PASS        0      8.7  picture: sbu
+    signoff-sbu_part       PASS        0     54.4  SIGNOFF PASS sbu_part: 28 passed; ...
+    signoff-sbu            PASS        0    195.3  SIGNOFF PASS sbu: 29 passed; ...
+    check-flat-timing      PASS        0      5.1  flat timing: PASS
+    check-clock            PASS        0      0.9  clock tree: PASS
+    check-vt               PASS        0      0.0  vt_census.py: every level within the SLVT limit
+    check-utilization      PASS        0      0.1  PASS utilization sbu: 33.5%, at most 70%
+    check-scan-lengths     PASS        0      0.0  scan_lengths.py: sbu passes
+    check-scan-shift-part  PASS        0      0.1  SCAN SHIFT PASS
+    check-scan-shift-top   PASS        0      0.2  SCAN SHIFT PASS
+    check-bist-netlist     PASS        0      8.3  BIST NETLIST PASS: 50 of 50 runs pass
+    check-xprop            PASS        0      0.1  XPROP PASS
+    check-equivalence      PASS        0      1.1  eqcheck-top: PASS, equivalent as expected
+    check-floorplan        PASS        0      0.1  check_floorplan.py: sbu passes
+    check-bumps            PASS        0      0.0  bumps.py: signoff/sbu_bumps.toml is current
+
+Their figures, read from the logs of that run, are given in this table.
+
+=====================  ==========================================================================
+Check                  Result
+=====================  ==========================================================================
+Flat timing            both levels flat, five modes, SS and FF: setup +8.6 ps (func, bist, tap at
+                       SS), hold +9.1 ps (FF); no failing endpoint in any of the 20 reports
+Clock tree, flat       SS: insertion mean 535.4 ps, max 573.2 ps, skew 71.0 ps; FF: max 357.3 ps,
+                       skew 58.6 ps (limits 650 ps and 120 ps)
+SLVT census            14.1% of 91,864 cells (sbu_part), 13.9% of 92,232 (sbu), 14.1% of 459,688
+                       over the unit (limit 25%)
+Utilization            partition 61.6% of the core (61 to 70%); top 33.5% of the core free of
+                       blocks (at most 70%)
+Scan chain lengths     32 chains of 2,349 to 2,351 flops, spread 0.09% (at most 2%), a lockup
+                       latch at every boundary crossing
+Scan shift             partition: 8 of 8 chains; top: 32 of 32 chains, a pattern through each
+BIST, final netlists   50 of 50 runs
+Four-state run         XPROP PASS
+eqcheck                sbu_part EQUIVALENT (2,495 compare points), sbu EQUIVALENT (3,473)
+Floorplan check        both levels pass
+Bump check             signoff/sbu_bumps.toml is current
+=====================  ==========================================================================
+
+6. Views of the release build
+=============================
+
+``make views`` ran on the same build at commit ``3edec5a``, beside run 35,
+with 4 threads. The manifest lists 37 files of the two levels, the
+partition GDS with sha256 ``7438593b...``. The readback of the top as a chip
+reads it found the 1,033 signal pins equal in the netlist, the LEF and the
+three Liberty views, and met the functional SDC at SS with a worst setup
+slack of +26.9 ps and a worst hold slack of +17.0 ps (tms against tck).
+The mean clock arrivals written with the views are 484.9 ps (clk),
+700.2 ps (axi_clk) and 28.4 ps (tck) at SS.
+
+7. Not checked
+==============
+
+- The top's release run (run 38) was started on the same build after run 37
+  had written its figures to the record, and had not ended at this landing.
+- The drc deck ran on the windows that each run drew: 76 of 377 in the
+  partition, 448 of 2,240 at the top.
+- The views' readback timed the func mode at SS only.

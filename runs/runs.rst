@@ -46,4 +46,9 @@ Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   D
 30   sbu_part  route       4       8.6         0.0        9.1       2 edges    0     96,321        partition_pin_band.rst
 31   sbu_part  sign-off    4       15.0        n/a        8.7       n/a        0     79,737        partition_pin_band.rst
 32   sbu       route       4       28.3        0.0        10.2      0 edges    0     104,493       partition_pin_band.rst
+33   sbu       sign-off    4       stopped     n/a        stopped   n/a        n/a   71,541        clean_signoff.rst
+34   both      make        4       stopped     n/a        stopped   n/a        n/a   n/a           clean_signoff.rst
+35   sbu_part  sign-off    4       15.0        n/a        8.7       n/a        0     79,737        clean_signoff.rst
+36   sbu_part  release     4       15.0        n/a        8.7       n/a        0     79,737        clean_signoff.rst
+37   sbu       sign-off    4       46.1        n/a        10.6      n/a        0     71,541        clean_signoff.rst
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================

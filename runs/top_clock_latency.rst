@@ -79,3 +79,14 @@ the new partition layout while it ran, so its later modes read the new
 partition's timing views; the top's own register arrivals do not depend on
 them, and func, bist and tap gave the same figures. The top's whole
 sign-off on the new layout reports its own figure.
+
+6. On the release build
+=======================
+
+The top's whole sign-off of the clean ``make signoff`` run (run 37,
+``runs/clean_signoff.rst``) passed its clocks check, 49 of 49 items. Its
+latency figure is 729.3 ps, again the mean arrival of axi_clk at SS, now at
+106 port registers. The core clock's mean arrival at its 1,672 port
+registers is 518.7 ps at SS with a port skew of 11.6 ps, and the flat clock
+check of the same run read 573.2 ps largest insertion and 71.0 ps skew at
+SS.

@@ -8,7 +8,7 @@ ASAP7 for a 1.2 GHz core clock as one top level, `sbu`, and four identical
 hardened partitions, `sbu_part`, each holding one stripe of 32 keys of a
 128-key tile, with 48 SRAM macros in all. The datasheet is in `doc/`
 (`spec.rst`, `interface.rst`, `integration.rst`, `test.rst`,
-`design_review.rst`).
+`design_review.rst`), and the release notes are `doc/release.rst`.
 
 ![Routed top level](doc/images/sbu_routed.png)
 
@@ -18,66 +18,60 @@ the strip that holds the top's memories and logic. The routed partition is
 
 ## Status
 
-The partition `sbu_part` is **signed off** on its new pin band: its whole
-`signoff run` on the layout of commit `e4969e8` ended in SIGNOFF PASS with
-28 checks passed (run 31, `runs/partition_pin_band.rst`). The top level
-`sbu` is **not signed off**: it has not had a whole run on the new
-partition. Its last whole run (run 25, commit `85d3c55`) failed only
-routing, at partition pin ends, and that cause is removed.
+**Both levels are signed off.** One `make signoff` in a fresh clone of
+commit `3edec5a`, with an empty build folder, rebuilt both levels from RTL to
+GDS and ended in SIGNOFF PASS at both: `sbu_part` with 28 checks (run 35)
+and `sbu` with 29 checks (run 37, the top's first PASS), and every own
+check of the target passed (`runs/clean_signoff.rst`). The GDS files came
+out byte for byte those of the layout runs 31 and 32. The top's figures of
+that run are recorded in `runs/signoff.csv` (commit `e407992`).
 
-- Partition pins are now as deep as the top's pin band, and the partition
-  keeps M5 in front of them for the pins alone, with strips of the least
-  width on each track. The partition's view is a plain join of its
-  abstracts, which stops if any obstruction lies within a pin's line-end
-  keep-out. The top's routing check on that view found no line-end
-  keep-out (`runs/partition_pin_band.rst`, section 3).
-- On the layout of commit `e4969e8`, the top routes with no marker at
-  +28.3 ps WNS and +10.2 ps hold (route stage, run 32), and the project's
-  own checks pass at both levels. The top's whole sign-off on that layout
-  (run 33) was started after the partition's PASS and was still running at
-  this landing: lock, size, structure, design, equiv, coverage, bench,
-  placement, gatesim, rtl, lvs, grid and crossings had passed. A separate `--only`
-  run on the same layout had passed lvs, power and slack.
-- The sign-off figure of 773.5 ps clock latency at the top is the divided
-  AXI4-Lite clock (109 registers), not the core clock; the core clock's
-  insertion is 573.2 ps at most at SS over both levels
-  (`runs/top_clock_latency.rst`).
-- `make signoff` rebuilds both levels and runs both whole sign-offs and
-  every own check. It has not yet run from a clean clone.
+Release 1.0 (`doc/release.rst`) is that design. The partition's release run
+on the same build ended in SIGNOFF PASS with 29 checks (run 36). The top's
+release run (run 38) was started on that build after run 37 recorded its
+figures; until it passes, the top is signed off but not released.
 
-Both levels route with no router marker and no M1 wire. The figures below
-come from runs 31 and 32 of `runs/runs.rst` (layout commit `e4969e8`)
-unless the source column names another run; the own checks ran on that
-layout.
+- The top's routing check passes: the partition now keeps its 2.4 um pin
+  band for its pins alone, with pins as deep as the top's band, and its view
+  is a plain join of two abstracts (`runs/partition_pin_band.rst`).
+- The sign-off clocks figure of 729.3 ps is the mean arrival of the divided
+  AXI4-Lite clock at its 106 port registers; the core clock's flat
+  insertion is 573.2 ps at most at SS, with 71.0 ps skew
+  (`runs/top_clock_latency.rst`, `runs/clean_signoff.rst`).
+- `make views` builds the hand-off views of both levels from that build and
+  reads the top back as a chip does (`runs/views_readback.rst`).
+
+The figures below come from runs 35 to 37 of `runs/runs.rst` (layout of
+commit `3edec5a`, equal to that of `e4969e8`) and from the own checks of the
+same `make signoff`, unless the source column names another run.
 
 The targets and the measured results are compared in this table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition size (planned 70,000) | sign-off size check | 79,737 cells at synthesis | partition sign-off, run 31 |
-| Top size (planned 30,000) | sign-off size check | 71,541 cells at synthesis | top sign-off, run 25 |
-| Outline | 36,952 um2 partition, 219,428 um2 top | 36,952 um2 (129.6 x 285.12 um); 219,428 um2 (555.12 x 395.28 um) | partition goal, run 31; floorplan |
-| SLVT share | at most 25% of cells | 14.1% partition, 13.9% top, 14.1% unit (final netlists) | `make census` |
-| Partition setup / hold, sign-off | slack >= 0 | +15.0 ps / +8.7 ps, every mode and corner | partition sign-off, run 31 |
-| Partition clock latency / skew | 370 ps / 50 ps shares | 291.1 ps / 30.9 ps, port skew 9.8 ps | partition sign-off, run 31 |
-| Partition IR drop | 0.3% | 0.254% VDD, 0.254% VSS | partition sign-off, run 31 |
-| Partition power at the workload | none | 132.7 mW | partition sign-off, run 31 |
-| Top setup / hold after routing | slack >= 0 | +28.3 ps / +10.2 ps, extracted | route stage, run 32 |
-| Top setup / hold, sign-off | slack >= 0 | 111 of 111 items pass; worst +46.1 ps setup (SS), +10.6 ps hold (FF) over every mode, read from its timing tables | top `--only` run on the layout of run 32 |
-| Router markers | 0 | partition 0, top 0; no M1 wire at either level | route stages |
-| Partition drc (sampled windows) | no marker | none on 76 of 377 windows | partition sign-off, run 31 |
-| Top drc (sampled windows) | no marker | none on 448 of 2,240 windows on the layout of run 25; not run on run 32 | top sign-off, run 25 |
-| Scan chains | 32, within 2% | 32 of 2,349 to 2,351 flops, 66 lockup latches; shift simulation passes on both final netlists | `make census`, `make check-gatesim` |
-| BIST on the final netlist | clean passes, each fault named | 50 of 50 runs: clean over AXI4-Lite and over the TAP, and one fault in each of the 48 macros, named with its address | `make check-bist-netlist` |
-| No unknown control output after reset | all known | passes (four-state run) | `make check-xprop` |
-| Equivalence to the RTL | proved | partition and top final netlists EQUIVALENT, scan_en at 0 | `make eqcheck` |
-| Sustained workload rate | 90% of the lane count's peak, 0.225 at 4 lanes | 0.2417 | bench, test=workload |
-| Mutants | 85% of 30, 70% of 20 | partition 29 of 30 (control 18 of 20); top 30 of 30 (control 18 of 20) | sign-off mutants |
-| Coverage | 90% lines and branches | 100% / 100% in the partition and at the top | sign-off coverage |
-| Top IR drop | 2.1% | 1.982% VDD, 1.885% VSS on the layout of run 25 | top sign-off, run 25 |
-| Flat timing over both levels, all five modes | slack >= 0 | SS setup +8.6 ps, FF hold +9.1 ps in every mode | own check, flow's SPEFs |
-| Core clock insertion / skew, flat | 650 ps / 120 ps | 573.2 ps max, 71.0 ps skew at SS; 357.3 ps, 58.6 ps at FF | own check |
-| Hand-off views | readable as a chip reads them | 37 files of both levels; readback met, +38.7 ps setup, +25.0 ps hold (layout of run 27) | `make views` |
+| Partition size (planned 70,000) | sign-off size check | 79,737 cells at synthesis, 15,079 registers | partition sign-off, run 35 |
+| Top size (planned 30,000) | sign-off size check | 71,541 cells at synthesis, 14,942 registers | top sign-off, run 37 |
+| Outline | 36,952 um2 partition, 219,428 um2 top | 36,952 um2 (129.6 x 285.12 um); 219,428 um2 (555.12 x 395.28 um) | goals, runs 35 and 37 |
+| SLVT share | at most 25% of cells | 14.1% partition, 13.9% top, 14.1% unit (final netlists) | own check, `make signoff` |
+| Partition setup / hold, sign-off | slack >= 0 | +15.0 ps / +8.7 ps, every mode and corner | partition sign-off, run 35 |
+| Top setup / hold, sign-off | slack >= 0 | 111 of 111 items; +46.1 ps setup (SS), +10.6 ps hold (FF), every mode | top sign-off, run 37 |
+| Partition clock latency / skew | 370 ps / 50 ps shares | 291.1 ps / 30.9 ps, port skew 9.8 ps | partition sign-off, run 35 |
+| Top port clocks | port skew within 5% of the period | clk 518.7 ps mean at its 1,672 port registers, port skew 11.6 ps (SS); axi_clk 729.3 ps | top sign-off, run 37 |
+| Core clock insertion / skew, flat | 650 ps / 120 ps | 573.2 ps max, 71.0 ps skew at SS; 357.3 ps, 58.6 ps at FF | own check, `make signoff` |
+| Partition IR drop | 0.3% | 0.254% VDD, 0.254% VSS | partition sign-off, run 35 |
+| Top IR drop | 2.1% | 1.975% VDD, 1.879% VSS | top sign-off, run 37 |
+| Power at the workload | none | partition 132.7 mW; top 625.7 mW with its four partitions | sign-off, runs 35 and 37 |
+| Routing | no marker, no open | 0 of 96,207 (partition) and 0 of 95,904 (top) signal nets open, no rule violation; no M1 wire | sign-off, runs 35 and 37 |
+| drc (sampled windows) | no marker | none on 76 of 377 partition windows and on 448 of 2,240 top windows | sign-off, runs 35 and 37 |
+| Flat timing over both levels, all five modes | slack >= 0 | SS setup +8.6 ps, FF hold +9.1 ps in every mode | own check, `make signoff`, flow's SPEFs |
+| Scan chains | 32, within 2% | 32 of 2,349 to 2,351 flops (spread 0.09%), 66 lockup latches; shift simulation through every chain passes on both final netlists | own checks, `make signoff` |
+| BIST on the final netlist | clean passes, each fault named | 50 of 50 runs: clean over AXI4-Lite and over the TAP, and one fault in each of the 48 macros, named with its address | own check, `make signoff` |
+| No unknown control output after reset | all known | passes (four-state run) | own check, `make signoff` |
+| Equivalence to the RTL | proved | partition and top final netlists EQUIVALENT, scan_en at 0 | own check, `make signoff`; sign-off equiv |
+| Sustained workload rate | 90% of the lane count's peak, 0.225 at 4 lanes | 0.2417 | goals, run 37 |
+| Mutants | 85% of 30, 70% of 20 | partition 29 of 30 (control 18 of 20); top 30 of 30 (control 18 of 20) | sign-off, runs 35 and 37 |
+| Coverage | 90% lines and branches | 100% / 100% in the partition and at the top | sign-off, runs 35 and 37 |
+| Hand-off views | readable as a chip reads them | 37 files of both levels; readback met, +26.9 ps setup, +17.0 ps hold (func, SS) | `make views` on the build of `make signoff` |
 
 LANES is 4. Trial synthesis gave 114,040 partition cells at LANES = 8 and
 79,841 at LANES = 4 (`runs/flow_first_synthesis.rst`), and LANES is set to
@@ -111,21 +105,23 @@ The freeze fixes these outlines:
 What is open is listed in `signoff/pending`, each with its figure, or
 below:
 
-- The top's whole sign-off on the layout of commit `e4969e8`, and one
-  `make signoff` from a clean clone that signs off both levels. Until
-  then the top is not signed off.
+- The top's release run (run 38, `signoff run signoff/sbu.toml --release`
+  on the build of `make signoff`) had not ended at this landing. Release
+  1.0 stands for the partition (run 36) and waits for that run at the top.
 - Mutants that survive and are argued equivalent at the ports in
   `runs/bench_mutants.rst`: the delay-line valid bits (top 101 and 106,
   partition 3), the kv_store cycle counter (partition 91) and the
   partition's BIST done (partition 100). No stimulus that was tried
   reaches them.
 - The top's LEF view holds 979 of its 1,033 pin shapes under an
-  obstruction made by the pin's own wire, and no chip router was run on it
-  (`runs/views_readback.rst`).
+  obstruction made by the pin's own wire, and no chip router was run on it;
+  the top's Liberty has no arc from clk to axi_clk_out; the views' readback
+  timed the func mode at SS only (`runs/views_readback.rst`).
 
 Not covered by any run: the drc windows that the seeds did not draw (the
-partition's deck ran on 76 of 377 windows, the top's on 448 of 2,240 on the
-layout of run 25), and timing through the memories beyond their
+partition's deck ran on 76 of 377 windows, the top's on 448 of 2,240),
+devices in LVS (the kit has no LVS deck, so sign-off traced metal and vias
+to the cells' pins), and timing through the memories beyond their
 typical-only views.
 
 ## Layout of the repository
@@ -175,6 +171,6 @@ on.
 | `make views` | hand-off views of both levels in `build/views/`, with a manifest and a readback of the top as a chip reads it |
 | `signoff run signoff/sbu_part.toml` | sign-off of the partition |
 | `signoff run signoff/sbu.toml` | sign-off of the top level |
-| `make signoff` | both levels to GDS, the whole sign-off of each, then every own check above and the bump check, with a table of results in `build/signoff/summary.txt`. It exits 0 only on SIGNOFF PASS at both levels with every check passed |
+| `make signoff` | both levels to GDS, the whole sign-off of each, then every own check above and the bump check, with a table of results in `build/signoff/summary.txt`. It exits 0 only on SIGNOFF PASS at both levels with every check passed. `SIGNOFF_RELEASE=--release` applies the release bars, which compare the figures with `runs/signoff.csv` |
 
 `build/` is the work folder of every step; it is never committed.
