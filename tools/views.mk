@@ -99,23 +99,33 @@ views-top: | $(VIEWS)/work
 # Readback as a chip reads the top
 # ----------------------------------------------------------------------------
 
-# The open tool reads the technology and cell LEFs, the top's abstract, its
-# slow Liberty and a chip netlist with one instance of sbu, and times it
-# against the functional SDC's interface files from the view folder. The
+# The open tool reads the technology and cell LEFs, the top's abstract, one
+# corner's Liberty and a chip netlist with one instance of sbu, and times it
+# against the functional SDC's interface files from the view folder: setup
+# and hold at SS, then in a session of its own hold and setup at FF. The
 # wrapper is written only where netlist, LEF and Liberty agree on every pin.
+READBACK_CORNERS := slow fast
+
+# $(call readback_session,CORNER,CELL_LIBS)
+define readback_session
+	@echo "readback: sbu_chip $(1)"
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CELL_LIBS="$(2)" \
+	VIEW_DIR=$(VIEWS)/sbu PART_VIEW_DIR=$(VIEWS)/sbu_part READBACK_DIR=$(READBACK) \
+	READBACK_CORNER=$(1) READBACK_ARRIVAL=$(VIEWS)/work/sbu_$(1)_arrival.tcl \
+	timeout 600 $(OPENROAD) -threads $(VIEW_THREADS) -no_init -no_splash -exit flow/views_readback.tcl \
+	  > $(READBACK)/readback_$(1).log 2>&1 || { tail -20 $(READBACK)/readback_$(1).log; exit 1; }
+	@grep -q '^views_readback.tcl: done' $(READBACK)/readback_$(1).log \
+	  || { tail -20 $(READBACK)/readback_$(1).log; echo "views: readback at $(1) did not finish"; exit 1; }
+endef
+
 views-readback: views-part views-top
 	mkdir -p $(READBACK)
+	rm -f $(READBACK)/readback*.log
 	$(PYTHON) flow/views_wrapper.py --netlist $(VIEWS)/sbu/sbu.v --module sbu --lef $(VIEWS)/sbu/sbu.lef \
 	  --lib $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sbu/sbu_$(corner).lib) \
 	  --settings flow/settings_sbu.tcl --wrapper sbu_chip --out $(READBACK)/sbu_chip.v
-	@echo "readback: sbu_chip"
-	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CELL_LIBS="$(SLOW_CELL_LIBS)" \
-	VIEW_DIR=$(VIEWS)/sbu PART_VIEW_DIR=$(VIEWS)/sbu_part READBACK_DIR=$(READBACK) \
-	READBACK_ARRIVAL=$(VIEWS)/work/sbu_slow_arrival.tcl \
-	timeout 600 $(OPENROAD) -threads $(VIEW_THREADS) -no_init -no_splash -exit flow/views_readback.tcl \
-	  > $(READBACK)/readback.log 2>&1 || { tail -20 $(READBACK)/readback.log; exit 1; }
-	@grep -q '^views_readback.tcl: done' $(READBACK)/readback.log \
-	  || { tail -20 $(READBACK)/readback.log; echo "views: readback did not finish"; exit 1; }
+	$(call readback_session,slow,$(SLOW_CELL_LIBS))
+	$(call readback_session,fast,$(FAST_CELL_LIBS))
 
 # ----------------------------------------------------------------------------
 # Manifest
