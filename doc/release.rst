@@ -95,7 +95,9 @@ Integration Notes, section 9.
   the forwarded clock from the view alone (Integration Notes, section 9.2).
 - In the top's LEF, 979 of 1,033 signal pin shapes lie under an obstruction
   made by the pin's own wire running inwards. No chip router was run on it.
-- The readback of the views timed the func mode at SS only.
+- The readback of the views timed the func mode at SS only. ``make views``
+  has read the top back at FF too since the release (+3.2 ps hold,
+  ``runs/views_readback.rst``); the other modes are not read back.
 - The drc deck ran on the windows that sign-off drew (76 of 377 in the
   partition, 448 of 2,240 at the top), not on the whole die.
 - The kit has no LVS deck: sign-off traced the GDS's metal and vias to the

@@ -4,6 +4,8 @@
 
 set view_dir     $::env(VIEW_DIR)
 set readback_dir $::env(READBACK_DIR)
+set corner       $::env(READBACK_CORNER)
+puts "views_readback.tcl: corner $corner"
 
 # Any view that cannot be read ends the session with a failure.
 proc readback_fail {message} {
@@ -28,13 +30,14 @@ puts "views_readback.tcl: macro sbu [expr {[$master getWidth] / 1000.0}] x\
     [expr {[$master getHeight] / 1000.0}] um, [llength [$master getMTerms]] pins,\
     class [$master getType]"
 
-foreach lib [concat $::env(CELL_LIBS) $view_dir/sbu_slow.lib] {
+# One corner a session: the cell libraries and the top's view of that corner.
+foreach lib [concat $::env(CELL_LIBS) $view_dir/sbu_$corner.lib] {
     if {[catch {read_liberty $lib} message]} {
         readback_fail "read_liberty $lib: $message"
     }
 }
 if {[get_lib_cells -quiet */sbu] eq ""} {
-    readback_fail "$view_dir/sbu_slow.lib has no cell sbu"
+    readback_fail "$view_dir/sbu_$corner.lib has no cell sbu"
 }
 
 if {[catch {read_verilog $readback_dir/sbu_chip.v; link_design sbu_chip} message]} {
@@ -120,7 +123,13 @@ report_worst_slack -min -digits 1
 # These are read after the timing, so that they change none of it, and a view
 # among them that cannot be read fails the session as well.
 set part_dir $::env(PART_VIEW_DIR)
-foreach lib [list $view_dir/sbu_fast.lib $view_dir/sbu_typ.lib \
+set other_libs {}
+foreach view_corner {slow fast typ} {
+    if {$view_corner ne $corner} {
+        lappend other_libs $view_dir/sbu_$view_corner.lib
+    }
+}
+foreach lib [concat $other_libs \
         $part_dir/sbu_part_slow.lib $part_dir/sbu_part_fast.lib $part_dir/sbu_part_typ.lib] {
     if {[catch {read_liberty $lib} message]} {
         readback_fail "read_liberty $lib: $message"

@@ -93,6 +93,29 @@ LEF and three Liberty views, the manifest again listed 37 files, and the
 readback met timing with a worst setup slack of +38.7 ps (scan_out[30]), a
 worst hold slack of +25.0 ps and a setup TNS of 0.0.
 
+The target was run again on the build of the clean ``make signoff`` run
+(runs 35 to 37, ``runs/clean_signoff.rst``), and met at SS with a worst setup
+slack of +26.9 ps and a worst hold slack of +17.0 ps (tms against tck).
+
+The readback now has a second session of its own at FF, with the FF cell
+libraries, ``sbu_fast.lib`` and the FF mean arrivals, since with several
+corners loaded a view can take another corner's delays. On the same
+layout (the main build, on commit ``922dcdb`` with this change), the SS session
+gave the same +26.9 ps and +17.0 ps, and the FF session met with a worst
+setup slack of +201.8 ps and a worst hold slack of +3.2 ps, tms into the
+TAP against tck::
+
+       0.0    0.0   clock tck_chip (rise edge)
+      18.5   18.5   clock network delay (ideal)
+       0.5   19.0 v tms (in)
+       6.9    6.9   clock network delay (propagated)
+       8.0   14.9   clock uncertainty
+       0.9   15.8   library hold time
+               3.2   slack (MET)
+
+The AXI4-Lite inputs come next at FF (+14.4 ps, axi_wdata[23]). Both
+sessions list axi_clk_out as the one unconstrained endpoint.
+
 3. What failed or went unchecked
 ================================
 
@@ -109,9 +132,10 @@ worst hold slack of +25.0 ps and a setup TNS of 0.0.
   end on them. No chip router was run on the top's LEF.
 - The mode files source the sign-off helper by its installed path, and the
   helper is not copied into the view folder.
-- The readback timed the func mode at SS only. Hold at FF, the other modes
-  and the SPEF were not read back, and the macro paths rest on typical-only
-  memory views.
+- The readback times the func mode at SS and at FF (the FF session was
+  added after release 1.0, whose ``make views`` read back SS only). The other
+  modes and the SPEF were not read back, and the macro paths rest on
+  typical-only memory views.
 - A view that cannot be read fails the target. A top LEF cut short, a pin
   taken out of the LEF, a Liberty pin group broken and a Liberty syntax
   error each ended ``make views-readback`` with an error, and a chain file

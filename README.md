@@ -71,7 +71,7 @@ The targets and the measured results are compared in this table.
 | Sustained workload rate | 90% of the lane count's peak, 0.225 at 4 lanes | 0.2417 | goals, run 37 |
 | Mutants | 85% of 30, 70% of 20 | partition 29 of 30 (control 18 of 20); top 30 of 30 (control 18 of 20) | sign-off, runs 35 and 37 |
 | Coverage | 90% lines and branches | 100% / 100% in the partition and at the top | sign-off, runs 35 and 37 |
-| Hand-off views | readable as a chip reads them | 37 files of both levels; readback met, +26.9 ps setup, +17.0 ps hold (func, SS) | `make views` on the build of `make signoff` |
+| Hand-off views | readable as a chip reads them | 37 files of both levels; readback met, +26.9 ps setup, +17.0 ps hold (func, SS) on the build of `make signoff`; +3.2 ps hold at FF in the later FF session | `make views` |
 
 LANES is 4. Trial synthesis gave 114,040 partition cells at LANES = 8 and
 79,841 at LANES = 4 (`runs/flow_first_synthesis.rst`), and LANES is set to
@@ -116,7 +116,7 @@ below:
 - The top's LEF view holds 979 of its 1,033 pin shapes under an
   obstruction made by the pin's own wire, and no chip router was run on it;
   the top's Liberty has no arc from clk to axi_clk_out; the views' readback
-  timed the func mode at SS only (`runs/views_readback.rst`).
+  times the func mode only, at SS and FF (`runs/views_readback.rst`).
 
 Not covered by any run: the drc windows that the seeds did not draw (the
 partition's deck ran on 76 of 377 windows, the top's on 448 of 2,240),
