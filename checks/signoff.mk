@@ -57,3 +57,47 @@ signoff:
 	  $(SIGNOFF_MAKE) -k THREADS=$(SIGNOFF_CHECK_THREADS) $(check)$(signoff_newline))
 	$(PYTHON) checks/signoff_steps.py summary --results $(SIGNOFF_RESULTS) --steps $(SIGNOFF_STEPS) \
 	  --out $(SIGNOFF_SUMMARY)
+
+# ----------------------------------------------------------------------------
+# The step runner on bad steps
+# ----------------------------------------------------------------------------
+
+# Each bad step must be judged as tests/cases/signoff_steps/expected.txt
+# says, and the summary must fail on them, on a step that never ran and on
+# a results line it cannot read and on a recorded step that is not listed;
+# one passing step alone must pass.
+SIGNOFF_CASE := $(BUILD)/signoff_case
+SIGNOFF_CASE_STEP = $(PYTHON) checks/signoff_steps.py run --dir $(SIGNOFF_CASE)
+
+.PHONY: check-signoff-steps-case
+check-signoff-steps-case:
+	rm -rf $(SIGNOFF_CASE)
+	mkdir -p $(SIGNOFF_CASE)
+	$(SIGNOFF_CASE_STEP) --name pass --verdict -- sh -c 'echo "SIGNOFF PASS case: 1 passed"'
+	$(SIGNOFF_CASE_STEP) --name open --verdict -- sh -c 'echo "SIGNOFF OPEN case: 1 failed, listed"'
+	$(SIGNOFF_CASE_STEP) --name partial --verdict -- sh -c 'echo "SIGNOFF PARTIAL case: 1 passed"'
+	$(SIGNOFF_CASE_STEP) --name error --verdict -- sh -c 'echo "SIGNOFF ERROR case: bad key"; exit 2'
+	$(SIGNOFF_CASE_STEP) --name crash -- sh -c 'echo "half a report"; exit 1'
+	$(SIGNOFF_CASE_STEP) --name trailing --verdict -- sh -c 'echo "SIGNOFF PASS case"; echo "Traceback"'
+	$(SIGNOFF_CASE_STEP) --name own_open -- sh -c 'echo "flat timing: OPEN"'
+	$(SIGNOFF_CASE_STEP) --name own_pass -- sh -c 'echo "flat timing: PASS"'
+	$(SIGNOFF_CASE_STEP) --name after_crash --after crash -- sh -c 'echo "must not run"'
+	grep -v '^#' tests/cases/signoff_steps/expected.txt > $(SIGNOFF_CASE)/expected.txt
+	cut -f1,2 $(SIGNOFF_CASE)/results.txt | diff $(SIGNOFF_CASE)/expected.txt -
+	! grep -q 'must not run' $(SIGNOFF_CASE)/after_crash.log 2>/dev/null
+	! $(PYTHON) checks/signoff_steps.py summary --results $(SIGNOFF_CASE)/results.txt --steps pass \
+	  --out $(SIGNOFF_CASE)/unlisted.txt
+	grep -q '^open .*step not in the list' $(SIGNOFF_CASE)/unlisted.txt
+	! $(PYTHON) checks/signoff_steps.py summary --results $(SIGNOFF_CASE)/results.txt \
+	  --steps pass open partial error crash trailing own_open own_pass after_crash --out $(SIGNOFF_CASE)/all.txt
+	grep -q '^make signoff: FAIL, 2 of 9 steps passed$$' $(SIGNOFF_CASE)/all.txt
+	grep pass $(SIGNOFF_CASE)/results.txt | head -1 > $(SIGNOFF_CASE)/only_pass.txt
+	$(PYTHON) checks/signoff_steps.py summary --results $(SIGNOFF_CASE)/only_pass.txt --steps pass \
+	  --out $(SIGNOFF_CASE)/only_pass_summary.txt
+	! $(PYTHON) checks/signoff_steps.py summary --results $(SIGNOFF_CASE)/only_pass.txt \
+	  --steps pass layout --out $(SIGNOFF_CASE)/missing.txt
+	grep -q '^layout .*NOT-RUN' $(SIGNOFF_CASE)/missing.txt
+	printf 'pass\tMAYBE\t0\t1\tunreadable\n' > $(SIGNOFF_CASE)/bad_line.txt
+	! $(PYTHON) checks/signoff_steps.py summary --results $(SIGNOFF_CASE)/bad_line.txt --steps pass \
+	  --out $(SIGNOFF_CASE)/bad_line_summary.txt
+	@echo "signoff steps case: PASS, every bad step and summary judged as expected"
