@@ -16,15 +16,16 @@ of that design to ``runs/signoff.csv``, and changes no input of the build.
 It was built and signed off by one ``make signoff`` in a fresh clone of
 ``3edec5a`` with an empty build folder (runs 35 and 37 of the table of runs;
 the record is ``runs/clean_signoff.rst``). The release runs
-(``signoff run ... --release``) were made on that same build: run 36 for
-``sbu_part`` and run 38 for ``sbu``.
+(``signoff run ... --release``) are made on that same build: run 36 for
+``sbu_part``, and run 38 for ``sbu``, which was still running when these
+notes were written.
 
-=========  ==============================  ===========================================
-Level      Sign-off run (make signoff)     Release run
-=========  ==============================  ===========================================
-sbu_part   run 35: SIGNOFF PASS, 28 checks run 36: SIGNOFF PASS, 29 checks, release
-sbu        run 37: SIGNOFF PASS, 29 checks run 38: see section 4
-=========  ==============================  ===========================================
+=========  =================================  ===========================================
+Level      Sign-off run (make signoff)        Release run
+=========  =================================  ===========================================
+sbu_part   run 35: SIGNOFF PASS, 28 checks    run 36: SIGNOFF PASS, 29 checks, release
+sbu        run 37: SIGNOFF PASS, 29 checks    run 38: see section 4
+=========  =================================  ===========================================
 
 Both GDS files of the build are byte for byte those of the layout runs 31
 and 32 (sha256 ``7438593b...`` for ``sbu_part``, ``b567df54...`` for
