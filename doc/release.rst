@@ -16,15 +16,15 @@ of that design to ``runs/signoff.csv``, and changes no input of the build.
 It was built and signed off by one ``make signoff`` in a fresh clone of
 ``3edec5a`` with an empty build folder (runs 35 and 37 of the table of runs;
 the record is ``runs/clean_signoff.rst``). The release runs
-(``signoff run ... --release``) are made on that same build: run 36 for
-``sbu_part``, and run 38 for ``sbu``, which was still running when these
-notes were written.
+(``signoff run ... --release``) were made on that same build: run 36 for
+``sbu_part`` and run 38 for ``sbu``. Both ended in SIGNOFF PASS with the
+release bars, so release 1.0 is signed off and released at both levels.
 
 =========  =================================  ===========================================
 Level      Sign-off run (make signoff)        Release run
 =========  =================================  ===========================================
 sbu_part   run 35: SIGNOFF PASS, 28 checks    run 36: SIGNOFF PASS, 29 checks, release
-sbu        run 37: SIGNOFF PASS, 29 checks    run 38: see section 4
+sbu        run 37: SIGNOFF PASS, 29 checks    run 38: SIGNOFF PASS, 30 checks, release
 =========  =================================  ===========================================
 
 Both GDS files of the build are byte for byte those of the layout runs 31
@@ -84,9 +84,6 @@ Integration Notes, section 9.
 4 Open items and known limits
 =============================
 
-- The top's release run (run 38) was started on the release build after
-  run 37 recorded its figures. Until it ends in SIGNOFF PASS, the top is
-  signed off (run 37) but not released.
 - Five mutants survive and are argued equivalent at the ports in
   ``runs/bench_mutants.rst``: the delay-line valid bits (top 101 and 106,
   partition 3), the kv_store cycle counter (partition 91) and the

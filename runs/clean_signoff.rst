@@ -209,11 +209,22 @@ slack of +26.9 ps and a worst hold slack of +17.0 ps (tms against tck).
 The mean clock arrivals written with the views are 484.9 ps (clk),
 700.2 ps (axi_clk) and 28.4 ps (tck) at SS.
 
-7. Not checked
+7. Top release run (run 38)
+===========================
+
+On the same build, after run 37 had written the top's figures to the record
+(commit ``e407992``, pulled into the clone, which changed no input of the
+build), ``signoff run signoff/sbu.toml -j 8 --release --out
+build/signoff/sbu_release`` took 198 minutes and ended in::
+
+    SIGNOFF PASS sbu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its record check compared the top's main figures with ``runs/signoff.csv``
+and passed. Its report says ``release: true``.
+
+8. Not checked
 ==============
 
-- The top's release run (run 38) was started on the same build after run 37
-  had written its figures to the record, and had not ended at this landing.
 - The drc deck ran on the windows that each run drew: 76 of 377 in the
   partition, 448 of 2,240 at the top.
 - The views' readback timed the func mode at SS only.

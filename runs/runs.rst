@@ -51,4 +51,5 @@ Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   D
 35   sbu_part  sign-off    4       15.0        n/a        8.7       n/a        0     79,737        clean_signoff.rst
 36   sbu_part  release     4       15.0        n/a        8.7       n/a        0     79,737        clean_signoff.rst
 37   sbu       sign-off    4       46.1        n/a        10.6      n/a        0     71,541        clean_signoff.rst
+38   sbu       release     4       46.1        n/a        10.6      n/a        0     71,541        clean_signoff.rst
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================

@@ -26,10 +26,10 @@ check of the target passed (`runs/clean_signoff.rst`). The GDS files came
 out byte for byte those of the layout runs 31 and 32. The top's figures of
 that run are recorded in `runs/signoff.csv` (commit `e407992`).
 
-Release 1.0 (`doc/release.rst`) is that design. The partition's release run
-on the same build ended in SIGNOFF PASS with 29 checks (run 36). The top's
-release run (run 38) was started on that build after run 37 recorded its
-figures; until it passes, the top is signed off but not released.
+**Release 1.0** (`doc/release.rst`) is that design, commit `3edec5a`. The
+release runs (`signoff run --release`) on the same build ended in SIGNOFF
+PASS at both levels: `sbu_part` with 29 checks (run 36) and `sbu` with
+30 checks (run 38), each comparing its figures with the record.
 
 - The top's routing check passes: the partition now keeps its 2.4 um pin
   band for its pins alone, with pins as deep as the top's band, and its view
@@ -105,9 +105,6 @@ The freeze fixes these outlines:
 What is open is listed in `signoff/pending`, each with its figure, or
 below:
 
-- The top's release run (run 38, `signoff run signoff/sbu.toml --release`
-  on the build of `make signoff`) had not ended at this landing. Release
-  1.0 stands for the partition (run 36) and waits for that run at the top.
 - Mutants that survive and are argued equivalent at the ports in
   `runs/bench_mutants.rst`: the delay-line valid bits (top 101 and 106,
   partition 3), the kv_store cycle counter (partition 91) and the
