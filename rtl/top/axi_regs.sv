@@ -6,6 +6,7 @@ module axi_regs (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
   input  logic        axi_gate_n,
+  input  logic        axi_req_gate_n,
   input  logic [7:0]  axi_awaddr,
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -120,9 +121,11 @@ module axi_regs (
   end
 
   // BIST start pulse
-  // The pulse is gated with the reset like the handshakes. axi_clk stops
-  // with the core reset, so without the gate the register would still hold
-  // its power-up value when the core leaves reset.
+  // The pulse is gated with the reset. axi_clk stops with the core reset, so
+  // without the gate the register would still hold its power-up value when
+  // the core leaves reset. The gate is a copy of the AXI reset that changes
+  // only at clk edges (axi_req_gate_n), because the pulse is sampled by
+  // several clk registers in the BIST engine.
   logic bist_pulse;
 
   always_ff @(posedge axi_clk) begin
@@ -133,7 +136,7 @@ module axi_regs (
     end
   end
 
-  assign bist_start = bist_pulse && axi_rst_n;
+  assign bist_start = bist_pulse && axi_req_gate_n;
 
   // ==========================================================================
   // Read channel

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module coord_in #(
-  parameter int QUEUE_DEPTH = 8,
+  parameter int QUEUE_DEPTH = 16,
   parameter int INFO_DEPTH  = 8
 ) (
   input  logic                       clk,

@@ -11,6 +11,7 @@ module rst_sync (
   output logic core_rst_n,
   output logic axi_rst_sync_n,
   output logic axi_gate_n,
+  output logic axi_req_gate_n,
   output logic west_rst_n,
   output logic east_rst_n
 );
@@ -19,6 +20,7 @@ module rst_sync (
   logic west_synced_n;
   logic east_synced_n;
   logic axi_synced_n;
+  logic axi_req_synced_n;
 
   cell_reset_sync u_core_sync (
     .clk       (clk),
@@ -48,6 +50,17 @@ module rst_sync (
     .rst_out_n (axi_synced_n)
   );
 
+  // Request gate
+  // The AXI synchronizer's output clears between clock edges when axi_rst_n
+  // falls. The BIST request into clk is gated with a copy of it that changes
+  // only at clk edges, so every register of the BIST engine that samples the
+  // request sees the same value.
+  cell_sync2 u_axi_req_sync (
+    .clk (clk),
+    .d   (axi_synced_n),
+    .q   (axi_req_synced_n)
+  );
+
   // Scan bypass
   // In test_mode the raw ports drive the resets, so scan can control them
   assign core_rst_n     = test_mode ? rst_n : core_synced_n;
@@ -61,5 +74,6 @@ module rst_sync (
   assign west_rst_n     = test_mode ? 1'b1 : west_synced_n;
   assign east_rst_n     = test_mode ? 1'b1 : east_synced_n;
   assign axi_gate_n     = test_mode ? 1'b1 : axi_synced_n;
+  assign axi_req_gate_n = test_mode ? 1'b1 : axi_req_synced_n;
 
 endmodule

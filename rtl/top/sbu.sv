@@ -83,6 +83,7 @@ module sbu
   logic core_rst_n;
   logic axi_rst_sync_n;
   logic axi_gate_n;
+  logic axi_req_gate_n;
   logic test_mode;
   logic bist_running;
   logic datapath_rst_n;
@@ -107,6 +108,7 @@ module sbu
     .core_rst_n     (core_rst_n),
     .axi_rst_sync_n (axi_rst_sync_n),
     .axi_gate_n     (axi_gate_n),
+    .axi_req_gate_n (axi_req_gate_n),
     .west_rst_n     (west_rst_n),
     .east_rst_n     (east_rst_n)
   );
@@ -174,7 +176,8 @@ module sbu
   axi_regs u_axi_regs (
     .axi_clk     (axi_clk),
     .axi_rst_n   (axi_rst_sync_n),
-    .axi_gate_n  (axi_gate_n),
+    .axi_gate_n     (axi_gate_n),
+    .axi_req_gate_n (axi_req_gate_n),
     .axi_awaddr  (axi_awaddr),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
