@@ -89,7 +89,7 @@ Word w of a row holds elements 8w to 8w + 7, and q beat m is
 {q word 2m + 1, q word 2m}. Rows are counted from
 reset. Every row sent is matched, in order, to one row of coordinates on the
 coordinate stream, and rows are sent again for each tile. At LANES = 4 the
-unit takes at most one row per 21 cycles (Specification, section 3.2).
+unit takes at most one row per 20 cycles (Specification, section 3.2).
 
 4 Tile stream
 =============
@@ -124,7 +124,8 @@ Bits   Name      Content
 The coordinates of a row arrive in any key order, and a key listed twice is
 applied twice. A row with no coordinate is sent as one beat with empty = 1 and
 row_end = 1. A beat with empty = 1 and row_end = 0 carries nothing and is
-ignored. A row must carry at most 256 coordinates (Specification,
+ignored. A beat with empty = 1 and row_end = 1 ends its row, also a row that
+already carries coordinates. A row must carry at most 256 coordinates (Specification,
 section 3.3).
 
 6 Result stream
@@ -184,11 +185,13 @@ axi_rready   in   1      Read data accepted
 The slave takes a write only when the address and the data are both valid.
 In the cycle after it sees both, awready and wready are asserted together for
 one cycle, and bvalid follows in the next cycle. No other write is taken until
-the response has been accepted. arready is 1 while no read is pending. After
+the response has been accepted, and the next write is seen from the axi_clk
+edge after that acceptance. arready is 1 while no read is pending. After
 a read is taken rvalid follows in the next cycle, and arready stays 0 until
 the read data has been accepted. One write and one read can therefore be
 outstanding, and they proceed independently. A read returns the value that
-the register held at the axi_clk edge that accepted the address.
+the register held at the axi_clk edge that accepted the address. A write
+takes effect at the axi_clk edge that accepts it.
 
 7.2 Register map
 ----------------
@@ -272,7 +275,7 @@ A tile starts when all 1,024 of its beats have been taken in, and for every
 tile after the first also when the dK readout of the previous tile has been
 read from the accumulators. Bits 0 and 1 are both 1 while the last rows of a
 tile drain. Bit 1 stays 1 after the last tile of a sequence until another
-tile has arrived. A BIST run holds bits 0 and 1 at 0.
+tile starts. A BIST run holds bits 0 and 1 at 0.
 
 7.6 BIST_CTRL
 -------------
@@ -335,7 +338,8 @@ A coordinate is retired when its row's dQ record has left the result stream.
 A row without a coordinate in the tile adds 1 to ROWS and 0 to COORDS. TILES
 counts a tile when its last dK word has been read from the accumulators into
 the result buffer of 4 beats, so TILES can include a tile whose last beats
-have not yet left. Each counter changes a few cycles after the event, and
+have not yet left. Each counter, and each STATUS bit of section 7.5, changes
+at most 4 clk cycles after its event, and
 which update a read includes is free (section 12).
 
 7.9 SCRATCH
@@ -457,12 +461,14 @@ all five run at the same time. A run is requested in either of two ways:
 The AXI request reaches the engine one clk cycle after the write is accepted,
 which is before its response can be accepted, so a read issued after the
 response already shows the run. The TAP request is a pulse of one tck period,
-which a two-flop synchronizer brings to clk, and the run starts about three
-clk cycles after the falling edge of tck in Update-IR. Only the rising edge of a
+which a two-flop synchronizer brings to clk, and the request reaches the
+engine at the third or fourth clk edge after the falling edge of tck in
+Update-IR. Only the rising edge of a
 request counts, and a request that is already high when the core reset is
 released starts nothing. A request is taken only while the core reset is
 released and no run is in progress. Requests from both sides in the same clk
-cycle start one run, and a request during a run is ignored.
+cycle start one run, and a request during a run is ignored. A run's first
+cycle begins at the clk edge at which its request reaches the engine.
 
 While a run is in progress the following hold:
 
@@ -480,7 +486,8 @@ cycles for which tile_ready is 0 in a run started while the unit waits for a
 tile. The top engine sets that length with 1,088 words at 20 operations each
 (21,760 cycles), and the start, the read pipeline and the collection of the
 partition results add 7. At its end BIST_STATUS is written once with
-done = 1 and STATUS bit 2 returns to 0. The unit then waits for a first tile,
+done = 1 and STATUS bit 2 returns to 0, at one clk edge, the third before the
+first edge at which tile_ready is 1 again. The unit then waits for a first tile,
 as after a core reset (section 8). The macros are left holding test patterns,
 which the unit never uses.
 
@@ -784,8 +791,8 @@ table says how the design avoids the meeting.
      - The read returns the old value.
    * - AXI counters and STATUS
      - A read while the core updates the value
-     - The read returns a value that the register held at or shortly before
-       the edge that accepts the address. Which update it includes is free.
+     - The read returns a value that the register held at the edge that
+       accepts the address. Which update it includes is free.
    * - BIST start
      - Requests from AXI and from the TAP close together
      - One run. Requests in the same clk cycle start one run, and a request
@@ -795,8 +802,9 @@ table says how the design avoids the meeting.
    * - BIST start
      - A request while a run is in progress, up to its last cycle
      - Ignored. The run goes on unchanged, and an AXI write to BIST_CTRL gets
-       OKAY. A request after the end starts a new run, which clears
-       BIST_STATUS.
+       OKAY. The last cycle ends at the edge that writes BIST_STATUS. A
+       request that reaches the engine at that edge is ignored, and one that
+       reaches it later starts a new run, which clears BIST_STATUS.
    * - BIST and traffic
      - A BIST start while streams are active
      - Work is discarded as by a core reset, and a transfer completed in the

@@ -232,9 +232,10 @@ Rows enter a ring of 32 rows at the top. q and do are held in two single-port
 256x128 memories, with word w of ring entry r at address 8r + w. lse and D are
 held in the two-port 64x64 file at address r, lse in bits 31:0 and D in bits
 63:32. row_in computes D as the row arrives and writes it with lse. The D
-products take LANES elements a cycle, so row_in takes a do beat only every
-8 / LANES cycles. At LANES = 4 a row therefore occupies the row stream for at
-least 21 cycles (4 q beats, 8 do beats of 2 cycles and the lse beat).
+products take LANES elements a cycle, so row_in uses a do beat only every
+8 / LANES cycles, behind a 2-beat input FIFO. At LANES = 4 a row therefore
+occupies the row stream for at least 20 cycles (4 q beats, 8 do beats 2
+cycles apart and the lse beat).
 
 A row's first slot reads its 8 q words and 8 do words from the ring and also
 captures them in a 2,048-bit row register (16 words of 128 bits) with lse and D.
@@ -243,7 +244,7 @@ its row's first slot has read it. Ring reads have priority over ring writes.
 Word w of q is written together with word w of do, so the ring memories are
 read 8 cycles and written 8 cycles per row. At LANES = 8 row_in stalls its
 writes while a first slot reads, and rows that need only one slot run at one
-row per two slots. At LANES = 4 a first slot reads a word every second cycle
+row per two or three slots. At LANES = 4 a first slot reads a word every second cycle
 and leaves the odd cycles to row_in.
 
 3.3 Coordinates and queues
@@ -425,8 +426,9 @@ result stream. A credit returns when its word has been read out of the banks
 into the result FIFO. The result stream is fed from a 4-entry FIFO through a
 2-entry output stage, so res_ready drives only the stage's control flops.
 
-When both transfers are complete the top pulses bc_tile and starts the next
-tile's rows with the grid restarted from cycle 0. The row number within the
+When the next tile's 1,024 beats have been taken in and the last dK word has
+been read from the accumulator banks into the result FIFO, the top pulses
+bc_tile and starts the next tile's rows with the grid restarted from cycle 0. The row number within the
 tile restarts at 0, and SCALE is sampled again. The last tile's dK is read out
 without waiting for a next tile.
 
