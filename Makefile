@@ -413,5 +413,6 @@ FORCE:
 include checks/gatesim.mk
 include checks/timing.mk
 include checks/census.mk
+include checks/rate.mk
 include checks/signoff.mk
 include tools/views.mk

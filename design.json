@@ -90,7 +90,8 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload +case=workload",
+   "+test=workload +case=workload +lanes=4",
+   "+test=workload +case=workload_sorted +lanes=4",
    "+test=same_key +case=same_key +fault=21,165,100 +lanes=4",
    "+test=bubbles +case=random_a +seed=1 +fault=42,45,33 +bist=tap",
    "+test=sparse +case=sparse +seed=2 +fault=38,35,12",

@@ -74,7 +74,7 @@
   "timescale": "1ns/1ps",
   "instance": "dut.u_part0",
   "plusargs": [
-   "+test=workload +case=workload",
+   "+test=workload +case=workload +lanes=4",
    "+test=same_key +case=same_key +fault=21,165,100 +lanes=4",
    "+test=bubbles +case=random_a +seed=1 +fault=42,45,33 +bist=tap",
    "+test=sparse +case=sparse +seed=2 +fault=38,35,12",

@@ -48,8 +48,9 @@ The findings R1 to R10 are listed below.
      - The workload is two tiles of 256 rows, and the window runs from the
        first input beat accepted to the last coordinate retired. The estimate
        is 0.469 at LANES = 8 and 0.242 at LANES = 4.
-     - test=workload, coord_rate at least 90% of the peak (0.225 at
-       LANES = 4, 0.45 at LANES = 8)
+     - test=workload on cases workload and workload_sorted, coord_rate at
+       least 90% of the peak (0.225 at LANES = 4, and 0.45 at LANES = 8 in
+       make check-rate-lanes8)
    * - R3
      - With L = 6, a slot that starts 2 cycles after the previous one ends
        puts a dK read and the previous slot's write into the same single-port

@@ -255,8 +255,12 @@ the last beat of each tile carries tile_end. They pass through the 256-entry
 coordinate memory, a single-port 256x64 memory used as a FIFO, into one queue of
 flops per partition. Reads into the queues have priority over writes from the
 stream. When the FIFO is empty and the queues have room, beats bypass the
-memory. Each partition queue has 8 entries, one row of the sustained workload in
-its stripe, and the FIFO holds 8 such rows (32 coordinates a row). The first
+memory. Each partition queue has 16 entries, and reads into the queues stop
+while any queue holds more than 13, which leaves room for the reads in flight.
+A row of the sustained workload queues 7 coordinates in each stripe, so every
+queue takes those of the running row and all of the next row's in any key
+order, and the next row finds its coordinates in the queues. The FIFO holds 8
+such rows (32 coordinates a row). The first
 coordinate of each stripe travels in a row summary instead, which is written
 after the row's last beat. A row's first slot waits for its summary, so the
 rest of the row must fit in the FIFO and the queues. A row must therefore
@@ -459,15 +463,17 @@ Total                             about 67,660  16,384
 ================================  ============  ===========
 
 This gives 16,384 / 67,660 = 0.242 coordinates per cycle against 0.225, which
-is 90% of the 4-lane peak of 0.25. The workload run of the testbench
-(test=workload) measured 0.2417.
+is 90% of the 4-lane peak of 0.25. At LANES = 8 the same arithmetic gives
+16,384 / 34,900 = 0.469 against 0.45, 90% of the peak of 0.5. A tile of R rows
+of this pattern reaches 0.45 on its own only if 32R / (64R + 1,100) >= 0.45,
+that is R >= 155.
 
-The locked sign-off goal of 0.45 coordinates per cycle is written for
-LANES = 8, where it is 90% of the peak of 0.5. The same arithmetic gives
-16,384 / 34,900 = 0.469 at LANES = 8, and an earlier bench run at LANES = 8
-measured 0.4683. A tile of R rows of this pattern reaches 0.45 on its own only
-if 32R / (64R + 1,100) >= 0.45, that is R >= 155. At LANES = 4 the design
-cannot reach the locked goal.
+The order of a row's keys does not change its slot count, because each stripe
+queue holds the running row's queued coordinates and all of the next row's
+(section 3.3). The testbench runs the workload with each row's keys
+interleaved over the stripes (case workload) and in ascending key order (case
+workload_sorted). Both orders measured 0.2417 at LANES = 4 in the sign-off
+bench of run 42 and 0.4682 at LANES = 8 (make check-rate-lanes8).
 
 4 Memories
 ==========

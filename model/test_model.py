@@ -667,7 +667,8 @@ class AttentionGradientTest(unittest.TestCase):
 # ----------------------------------------------------------------------------
 
 CASE_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
-CASE_NAMES = ["workload", "same_key", "sparse", "random_a", "random_b", "small", "scaled", "corners"]
+CASE_NAMES = ["workload", "workload_sorted", "same_key", "sparse", "random_a", "random_b", "small", "scaled",
+              "corners"]
 
 
 def read_hex(path):
@@ -715,6 +716,17 @@ class CaseFileTest(unittest.TestCase):
                 self.assertEqual(len(set(row_keys)), 32)
                 self.assertEqual(row_keys, tile[r - r % 16])
         self.assertNotEqual(tiles[0][0], tiles[1][0])
+
+    def test_workload_sorted_shape(self):
+        meta = read_hex(os.path.join(CASE_FOLDER, "workload", "meta.hex"))
+        self.assertEqual(read_hex(os.path.join(CASE_FOLDER, "workload_sorted", "meta.hex")), meta)
+        interleaved = model.split_coords(read_hex(os.path.join(CASE_FOLDER, "workload", "coords.hex")))
+        ascending = model.split_coords(read_hex(os.path.join(CASE_FOLDER, "workload_sorted", "coords.hex")))
+        self.assertEqual(len(ascending), len(interleaved))
+        for tile, other in zip(ascending, interleaved):
+            for row_keys, other_keys in zip(tile, other):
+                self.assertEqual([key >> 5 for key in row_keys], [0] * 8 + [1] * 8 + [2] * 8 + [3] * 8)
+                self.assertEqual(row_keys, sorted(other_keys))
 
 
 if __name__ == "__main__":

@@ -104,7 +104,10 @@ def plain_case(name, source, tiles, row_count, scale=SCALE_EIGHTH):
 # Cases
 # ----------------------------------------------------------------------------
 
-def case_workload():
+# Both orders draw the same keys and data, so the two cases differ only in the
+# order of each row's coordinates. In ascending order a stripe's 8 keys arrive
+# together.
+def workload_data(name, ascending):
     source = Source(1001)
     tiles = []
     for _ in range(2):
@@ -112,9 +115,19 @@ def case_workload():
         for _ in range(256 // 16):
             chosen = [source.keys(8, 32) for _ in range(4)]
             keys = [32 * stripe + chosen[stripe][n] for n in range(8) for stripe in range(4)]
+            if ascending:
+                keys.sort()
             coords += [list(keys) for _ in range(16)]
         tiles.append(source.tile(coords))
-    return plain_case("workload", source, tiles, 256)
+    return plain_case(name, source, tiles, 256)
+
+
+def case_workload():
+    return workload_data("workload", False)
+
+
+def case_workload_sorted():
+    return workload_data("workload_sorted", True)
 
 
 # Rows 32 to 63 alternate the order of keys 5 and 6, so every partition also
@@ -541,14 +554,15 @@ def case_corners():
 
 
 CASES = {
-    "workload": case_workload,
-    "same_key": case_same_key,
-    "sparse":   case_sparse,
-    "random_a": case_random_a,
-    "random_b": case_random_b,
-    "small":    case_small,
-    "scaled":   case_scaled,
-    "corners":  case_corners,
+    "workload":        case_workload,
+    "workload_sorted": case_workload_sorted,
+    "same_key":        case_same_key,
+    "sparse":          case_sparse,
+    "random_a":        case_random_a,
+    "random_b":        case_random_b,
+    "small":           case_small,
+    "scaled":          case_scaled,
+    "corners":         case_corners,
 }
 
 
@@ -666,7 +680,7 @@ def main():
 
     for name in arguments.cases:
         meta, size = write_case(CASES[name](), os.path.join(arguments.out, name))
-        print("%-9s rows %5d  tiles %5d  coords %5d  results %5d  coordinates %5d  %8d bytes"
+        print("%-15s rows %5d  tiles %5d  coords %5d  results %5d  coordinates %5d  %8d bytes"
               % (name, meta[0], meta[1], meta[2], meta[3], meta[4], size))
 
 

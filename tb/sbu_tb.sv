@@ -1264,15 +1264,51 @@ module sbu_tb;
   // Throughput
   // ==========================================================================
 
+  // The whole window must stay within 90% of the peak of one coordinate per
+  // partition and slot, in any key order within a row.
   task automatic report_coord_rate();
     longint window;
+    real    rate;
+    real    peak;
     if (first_input_cycle < 0 || window_end_cycle < 0) begin
       fail("throughput window has no start or no end");
       return;
     end
     window = window_end_cycle - first_input_cycle + 1;
-    $display("FIGURE coord_rate %0.4f", real'(coordinate_total) / real'(window));
+    rate   = real'(coordinate_total) / real'(window);
+    peak   = 4.0 / real'(slot_cycles);
+    $display("%0d coordinates in %0d cycles, %0.4f per cycle, peak %0.3f at %0d lanes",
+             coordinate_total, window, rate, peak, lanes);
+    $display("FIGURE coord_rate %0.4f", rate);
     $display("FIGURE cycles %0d", window);
+    report_row_spacing();
+    if (rate < 0.9 * peak) begin
+      fail($sformatf("workload retires %0.4f coordinates per cycle, below 90%% of %0.3f", rate, peak));
+    end
+  endtask
+
+  // Slots per row after the first 16 rows of each tile, from the spacing of
+  // the dQ records
+  task automatic report_row_spacing();
+    int first;
+    int last;
+    for (int tile = 0; tile < tile_total; tile++) begin
+      first = -1;
+      last  = -1;
+      for (int row = 0; row < row_total; row++) begin
+        if (row_tile[row] == tile && first < 0) begin
+          first = row;
+        end
+        if (row_tile[row] == tile) begin
+          last = row;
+        end
+      end
+      first += 16;
+      if (first >= 16 && last > first) begin
+        $display("tile %0d, rows %0d to %0d: %0.2f slots per row", tile, first, last,
+                 real'(dq_start_cycle[last] - dq_start_cycle[first]) / real'((last - first) * slot_cycles));
+      end
+    end
   endtask
 
   // A row of two or more slots leaves its dQ record exactly one slot length
