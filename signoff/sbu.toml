@@ -63,13 +63,13 @@ scheme = "reset"
 from   = ["rst_n", "axi_rst_n"]
 to     = ["u_rst_sync.*", "u_clk_div.u_rst_sync.*"]
 modes  = ["func", "bist", "tap"]
-reason = "released through cell_reset_sync, and rst_n also through the divider's two plain flops"
+reason = "released through cell_reset_sync, and rst_n also through the divider's two plain flops. The AXI synchronizer's output clears the AXI registers and gates the AXI handshake outputs, and reaches clk registers only through the two plain flops of u_rst_sync.u_axi_req_sync, because it asserts between clock edges"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["func", "bist", "tap"]
-reason = "assertion passes the synchronizer's asynchronous clear to registers with a synchronous reset, which settle within the 8-cycle minimum reset, while release comes through the synchronizer; in these modes axi_rst_n reaches nothing but its own synchronizer"
+reason = "assertion passes the synchronizer's asynchronous clear to registers with a synchronous reset, which settle within the 8-cycle minimum reset, while release comes through the synchronizer"
 
 [[crossing]]
 scheme = "other"

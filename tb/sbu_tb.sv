@@ -1538,6 +1538,97 @@ module sbu_tb;
     end
   endtask
 
+  // axi_rst_n asserted while a BIST_CTRL write is in flight, at a number of
+  // rising clk edges and then quarter periods after the falling edge of
+  // axi_clk_out that offers the write. Either the write started nothing, or
+  // it started exactly one full run, and STATUS bit 2 must tell which.
+  int axi_reset_runs    = 0;
+  int axi_reset_no_runs = 0;
+
+  task automatic axi_reset_in_bist_write(input int edges, input int quarters);
+    real         period_ns;
+    longint      fall;
+    logic [31:0] old_status;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [1:0]  response;
+    period_ns = 0.833;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    read_register(REG_BIST_STATUS, old_status);
+
+    // write, reset and the start of a run
+    fall = -1;
+    fork
+      axi_write(REG_BIST_CTRL, 32'h1, 4'h1, response);
+      begin
+        @(negedge axi_clk_out);
+        repeat (edges) @(posedge clk);
+        #(quarters * period_ns / 4.0);
+        axi_rst_n <= 1'b0;
+      end
+      begin
+        @(negedge axi_clk_out);
+        repeat (32) begin
+          @(negedge clk);
+          if (!tile_ready && fall < 0) begin
+            fall = cycle;
+          end
+        end
+      end
+    join
+
+    // release with a STATUS read
+    repeat (AXI_RESET_CYCLES) @(negedge axi_clk_out);
+    fork
+      begin
+        @(negedge axi_clk_out);
+        axi_rst_n <= 1'b1;
+      end
+      read_register(REG_STATUS, status);
+    join
+
+    if (status[2]) begin
+      axi_reset_runs++;
+      if (status !== 32'h4 || fall < 0) begin
+        fail($sformatf("STATUS %08h after axi_rst_n in a BIST_CTRL write, tile_ready %s", status,
+                       fall < 0 ? "never fell" : "fell"));
+        return;
+      end
+      expect_read(REG_BIST_STATUS, 32'h0, RESP_OKAY);
+      bist_ready_fall = fall;
+      bist_ready_low  = -1;
+      do @(negedge clk); while (!tile_ready && cycle - fall <= BIST_CYCLES + BIST_SLACK);
+      if (tile_ready) begin
+        bist_ready_low = cycle - fall;
+      end
+      check_bist_length();
+      read_register(REG_BIST_STATUS, value);
+      check_bist_status(value, 1'b0, 0, 0);
+      expect_read(REG_STATUS, 32'h0, RESP_OKAY);
+    end else begin
+      axi_reset_no_runs++;
+      if (status !== 32'h0 || fall >= 0) begin
+        fail($sformatf("STATUS %08h after axi_rst_n in a BIST_CTRL write, tile_ready %s", status,
+                       fall < 0 ? "never fell" : "fell"));
+      end
+      expect_read(REG_BIST_STATUS, old_status, RESP_OKAY);
+    end
+
+    // no run starts later
+    repeat (64) begin
+      @(negedge clk);
+      if (!tile_ready) begin
+        fail("tile_ready fell late after the BIST_CTRL write that axi_rst_n met");
+        break;
+      end
+    end
+    if (status[2]) begin
+      $display("axi_rst_n %0d edges and %0d quarters after the BIST_CTRL write was offered: one run", edges, quarters);
+    end else begin
+      $display("axi_rst_n %0d edges and %0d quarters after the BIST_CTRL write was offered: no run", edges, quarters);
+    end
+  endtask
+
   // The fault must sit where the run's own traffic never reads it. Keys and
   // row tags follow from the case. Ring, coordinate memory and accumulator
   // entries are taken as used in arrival order from entry 0 after reset.
@@ -2007,6 +2098,19 @@ module sbu_tb;
     logic [31:0] status;
     longint      duration;
     power_up(16, 8);
+
+    // axi_rst_n after, before and in the first cycle of the request pulse,
+    // which is the cycle before the engine samples it. The write is taken at
+    // the third rising edge after it is offered. The run that comes first
+    // leaves the done flags and BIST_STATUS set, so a run that takes stale
+    // flags ends early and shows.
+    axi_reset_in_bist_write(5, 1);
+    axi_reset_in_bist_write(2, 3);
+    axi_reset_in_bist_write(3, 1);
+    if (axi_reset_runs == 0 || axi_reset_no_runs == 0) begin
+      fail($sformatf("axi_rst_n sweep gave %0d runs and %0d writes without a run, so it missed the request",
+                     axi_reset_runs, axi_reset_no_runs));
+    end
 
     // a run abandoned by rst_n
     expect_write(REG_BIST_CTRL, 32'h1, 4'hF, RESP_OKAY);

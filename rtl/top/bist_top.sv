@@ -176,4 +176,39 @@ module bist_top (
     end
   end
 
+`ifndef SYNTHESIS
+  // start_axi reaches start_pulse, running, seen_busy, bist_status and
+  // axi_previous without a sampling register, so it must change only in a
+  // time step with a rising clk edge. A change between edges lets those
+  // registers take different values when it lands close to an edge.
+  logic    reset_seen;
+  realtime clk_rise;
+
+  initial begin
+    reset_seen = 1'b0;
+    clk_rise   = 0.0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The edge time is set by a blocking assignment, so that a change of
+  // start_axi later in the same time step already sees it.
+  // verilator lint_off BLKSEQ
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+  end
+  // verilator lint_on BLKSEQ
+
+  always @(start_axi) begin
+    if (reset_seen && rst_n) begin
+      assert ($realtime == clk_rise)
+        else $error("bist_top: start_axi changed between clk edges");
+    end
+  end
+`endif
+
 endmodule
