@@ -19,10 +19,10 @@ CENSUS_TOP_DEF      = $(BUILD)/sbu/final.def
 
 .PHONY: census check-vt check-vt-case check-utilization check-utilization-part check-utilization-top \
     check-utilization-case check-scan-lengths check-scan-lengths-part check-scan-lengths-top \
-    check-scan-lengths-case census-case
+    check-scan-lengths-case census-case check-lockup-clocks check-lockup-clocks-case
 
-census: check-vt check-utilization check-scan-lengths
-census-case: check-vt-case check-utilization-case check-scan-lengths-case
+census: check-vt check-utilization check-scan-lengths check-lockup-clocks
+census-case: check-vt-case check-utilization-case check-scan-lengths-case check-lockup-clocks-case
 
 $(CENSUS_LOGS):
 	mkdir -p $@
@@ -118,3 +118,21 @@ check-scan-lengths-case: | $(CENSUS_LOGS)
 	  --max-spread-pct $(SCAN_SPREAD_PCT) --settings $(SYNC_SETTINGS) \
 	  --partition-chains $(SCAN_LENGTHS_TOP_CASE)/sbu_part_scan_chains.txt > $(CENSUS_LOGS)/scan_top_case.log 2>&1
 	$(call expect_lines,$(SCAN_LENGTHS_TOP_CASE)/expect.txt,$(CENSUS_LOGS)/scan_top_case.log)
+
+# ----------------------------------------------------------------------------
+# Lockup latch clocks
+# ----------------------------------------------------------------------------
+
+# Each top chain has a latch into and one out of its partition.
+TOP_LOCKUP    := DLLx1_ASAP7_75t_L
+LOCKUP_CASE   := tests/cases/lockup_clock_capture
+
+check-lockup-clocks:
+	$(call need,$(CENSUS_TOP_NETLIST) $(BUILD)/sbu_part/sbu_part.lef)
+	$(PYTHON) checks/lockup_clocks.py $(CENSUS_TOP_NETLIST) --lef $(CELL_LEFS) $(TOP_MACRO_LEFS) \
+	  $(BUILD)/sbu_part/sbu_part.lef --lockup $(TOP_LOCKUP) --block sbu_part --at-least $$(( 2 * $(TOP_SCAN_CHAINS) ))
+
+check-lockup-clocks-case: | $(CENSUS_LOGS)
+	! $(PYTHON) checks/lockup_clocks.py $(LOCKUP_CASE)/sbu.v --lef $(LOCKUP_CASE)/cells.lef --lockup $(TOP_LOCKUP) \
+	  --block sbu_part --at-least 2 > $(CENSUS_LOGS)/lockup_case.log 2>&1
+	$(call expect_lines,$(LOCKUP_CASE)/expect.txt,$(CENSUS_LOGS)/lockup_case.log)

@@ -21,7 +21,7 @@ SIGNOFF_JOBS_TOP      ?= 4
 SIGNOFF_RELEASE       ?=
 SIGNOFF_RECORD        ?= $(if $(SIGNOFF_RELEASE),,--record)
 
-SIGNOFF_CHECKS ?= check-flat-timing check-clock check-vt check-utilization check-scan-lengths \
+SIGNOFF_CHECKS ?= check-flat-timing check-clock check-vt check-utilization check-scan-lengths check-lockup-clocks \
     check-scan-shift-part check-scan-shift-top check-bist-netlist check-xprop check-equivalence \
     check-floorplan check-bumps
 

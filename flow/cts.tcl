@@ -140,6 +140,60 @@ dict for {memory pins} $memory_groups {
         [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from the leaf's driver"
 }
 
+# ----------------------------------------------------------------------------
+# Lockup latches on their launching branch
+# ----------------------------------------------------------------------------
+
+# The tree builder hangs each latch on the leaf nearest to it, which can be
+# the capturing register's. A latch gives its half period of hold only on
+# the launching register's leaf, or for a partition's scan output on the
+# leaf of the partition's clock pin, so it is moved there.
+proc launching_clock {block latch} {
+    set net [[$latch findITerm D] getNet]
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            error "cts.tcl: D of [$latch getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} {
+            return [[$inst findITerm $::scan_part_clock] getNet]
+        }
+        if {[regexp $::scan_cell_pattern $master]} {
+            return [[$inst findITerm CLK] getNet]
+        }
+        if {![regexp {^(BUF|HB|INV)} $master]} {
+            error "cts.tcl: D of [$latch getName] comes from [$inst getName] ($master)"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+if {[info exists scan_lockup]} {
+    set latches_moved 0
+    set latches 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $scan_lockup} {
+            continue
+        }
+        incr latches
+        set clock [$inst findITerm CLK]
+        set launch [launching_clock $block $inst]
+        if {[$clock getNet] ne $launch} {
+            $clock disconnect
+            $clock connect $launch
+            incr latches_moved
+        }
+    }
+    puts "cts.tcl: $latches_moved of $latches lockup latches moved to their launching leaf"
+}
+
 global_connect
 
 # ----------------------------------------------------------------------------

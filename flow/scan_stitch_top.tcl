@@ -47,6 +47,8 @@ proc clock_branch {inst} {
 
 # A lockup latch, open while its clock is low, holds the last bit of one
 # clock branch for half a period so that the next branch's skew cannot race it.
+# It takes the launching register's clock net here, and the clock tree stage
+# keeps it on that register's leaf.
 proc lockup {block db master name clock_net data_net x y} {
     set latch [odb::dbInst_create $block [$db findMaster $master] $name]
     $latch setLocation $x $y
@@ -182,11 +184,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 error "scan_stitch_top.tcl: [$partition getName]/scan_out\[$segment\] already has loads"
             }
 
-            # Out of it through one on the next top register's branch
-            set next [lindex $homeward 0 0]
-            lassign [center $next] x y
+            # Out of it through one on the partition's own branch, beside
+            # the partition's pin like the latch on the way in
+            lassign [$part_out getAvgXY] found x y
+            set y [expr {$y - round(2 * $scan_band * [$block getDbUnitsPerMicron])}]
             set net [lockup $block $db $scan_lockup "scan_lockup_${chain}_out" \
-                [[$next findITerm CLK] getNet] $net $x $y]
+                [[$partition findITerm $::scan_part_clock] getNet] $net $x $y]
             incr lockups
             set previous ""
             continue

@@ -109,6 +109,7 @@ set scan_balance_max       0.02
 set scan_inverter          INVx2_ASAP7_75t_R
 set scan_port_buffer       BUFx4_ASAP7_75t_R
 set scan_lockup            DLLx1_ASAP7_75t_L
+set scan_part_clock        clk
 # Each partition's scan input is gated with scan_en, so that it stays at the
 # RTL's 0 outside shift.
 set scan_part_gate         AND2x2_ASAP7_75t_R
