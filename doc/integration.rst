@@ -197,11 +197,12 @@ another output. The TAP has no boundary-scan register.
 ---------------
 
 The 32 chains run from scan_in[c] to scan_out[c] on the south edge. In the
-final netlist each holds 2,349 to 2,351 scan flops, and none inverts. Chain c
+final netlist each holds 2,354 to 2,356 scan flops, and none inverts. Chain c
 starts and ends in the top and passes through segment c mod 8 of partition
 c / 8 (u_part0 to u_part3), with a lockup latch on the way in and on the way
-out. Chains 20 and 21 have one more lockup latch where they pass between the
-clk and axi_clk branches. The order of every chain is given in the scan chain
+out, each clocked from the branch that launches its bit. Chains 19, 20 and 21
+have one more lockup latch where they pass between the clk and axi_clk
+branches. The order of every chain is given in the scan chain
 definitions of each level.
 
 At the chip the 32 pairs can be wired to the chip's scan channels or to its
@@ -323,16 +324,16 @@ The top's Liberty holds the clock tree inside its arcs, while the port budgets
 of the SDC count from the mean clock arrival at the unit's registers. At the
 chip, the registers on the other side of each port must therefore be clocked
 at that arrival, which is what the matched insertion on the spine provides.
-The arrivals written with the views of the release build (``make views`` on
-the build of the clean ``make signoff`` run, runs 35 to 37 of the table of
-runs, with the flow's parasitics) are given in this table.
+The arrivals written with the views of the signed-off build (``make views``
+on the layout of run 40 of the table of runs, with the flow's parasitics) are
+given in this table.
 
 =======  ===========  ===========  ===========
 Clock    SS (ps)      TT (ps)      FF (ps)
 =======  ===========  ===========  ===========
-clk      484.9        365.5        297.0
-axi_clk  700.2        511.0        404.0
-tck      28.4         22.1         18.5
+clk      497.8        377.4        307.5
+axi_clk  748.4        550.7        438.3
+tck      28.6         22.3         18.6
 =======  ===========  ===========  ===========
 
 The divider is inside the model, which times the AXI registers from its clk

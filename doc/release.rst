@@ -105,7 +105,24 @@ Integration Notes, section 9.
   estimate of the Specification, section 7.4, so their paths carry twice the
   derate and power and IR drop are estimates.
 
-5 Rebuilding
+5 Errata
+========
+
+Three faults of release 1.0 were found after the release. They are repaired
+at commit ``ad8aa77``, which is signed off at both levels
+(``runs/repair_after_release.rst``).
+
+- With each row's keys in ascending order the sustained workload takes 11
+  slots a row and retires 0.1774 coordinates per cycle at LANES = 4 (0.3067
+  at LANES = 8), below 90% of the peak. The stripe queues hold 8 entries.
+- An AXI reset asserted close to the clk edge at which a BIST_CTRL request
+  reaches the BIST engine can leave BIST running until rst_n, or end a run at
+  once with the previous run's flags.
+- No lockup latch of the scan chains is clocked from its launching
+  register's branch, so shift hold at FF at the partition boundaries rests on
+  delay alone.
+
+6 Rebuilding
 ============
 
 From a checkout of the release commit, with the tools of ``tools/README.rst``

@@ -112,17 +112,23 @@ two top segments. A partition's flops are split evenly over its 8 segments.
 With N_top scan flops at the top and N_part in a partition, each chain holds
 N_top / 32 + N_part / 8 flops, rounded. The two rounded splits make chains
 differ by at most 2 flops, which is within the 2% limit for any chain of 100
-flops or more. The final netlists have 14,887 scan flops at the top and 15,079
-in each partition, so a chain holds about 2,350 flops and the difference is
+flops or more. The final netlists have 15,061 scan flops at the top and 15,079
+in each partition, so a chain holds about 2,355 flops and the difference is
 below 0.1%.
 
 A lockup latch stands wherever a chain crosses a partition boundary, into and
 out of the partition, and wherever it passes between the clk and axi_clk
-branches. In test mode the divider is bypassed and axi_clk carries clk, but the
-two branches have different insertion delays, so the latch still holds shift
-safe at the fast corner. In the final netlist every chain has the two boundary
-latches, and chains 20 and 21 have one more between the branches, 66 latches
-in all. The chains are ordered by placement and stitched by the layout flow,
+branches. Each latch is clocked from the branch of the register that launches
+its bit: the latch into a partition from the leaf of the last top register
+before it, the latch out of a partition from the leaf that drives the
+partition's clock pin, and a latch between branches from the branch that the
+chain leaves. The latch opens half a period after the launching edge, so shift
+stays safe at the fast corner whatever the insertion of the capturing branch.
+In test mode the divider is bypassed and axi_clk carries clk, but the two
+branches have different insertion delays. In the final netlist every chain has
+the two boundary latches, and chains 19, 20 and 21 have one more between the
+branches, 67 latches in all, each on its launching leaf (make
+check-lockup-clocks). The chains are ordered by placement and stitched by the layout flow,
 and scan_out is tied to 0 in the RTL. The TAP and the macros are outside the
 chains.
 

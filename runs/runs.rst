@@ -52,4 +52,9 @@ Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   D
 36   sbu_part  release     4       15.0        n/a        8.7       n/a        0     79,737        clean_signoff.rst
 37   sbu       sign-off    4       46.1        n/a        10.6      n/a        0     71,541        clean_signoff.rst
 38   sbu       release     4       46.1        n/a        10.6      n/a        0     71,541        clean_signoff.rst
+39   sbu       route       4       not kept    not kept   not kept  not kept   n/a   not kept      repair_after_release.rst
+40   sbu       route       4       0.0         0.0        9.5       1 edge     0     106,654       repair_after_release.rst
+41   sbu_part  sign-off    4       stopped     n/a        stopped   n/a        n/a   79,737        repair_after_release.rst
+42   sbu       route       4       -5.7        -9.9       9.8       1 edge     0     106,880       repair_after_release.rst
+43   sbu_part  sign-off    4       15.0        n/a        8.7       n/a        0     79,737        repair_after_release.rst
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================

@@ -84,7 +84,7 @@ is 0.225, which the locked goal now states.
 The RTL is frozen at commit `2a07350`, whose last change gated the AXI BIST
 start pulse with the AXI reset after the four-state run found the stream
 readies unknown. Later RTL changes need a reason from a report, a review
-finding or a failing test. Three such changes were made after the freeze,
+finding or a failing test. Six such changes were made after the freeze,
 each with its reason:
 
 | Commit | Change | Reason |
@@ -92,6 +92,9 @@ each with its reason:
 | `5a66ddd` | partition checks armed only after a seen reset (simulation only) | top gatesim failed 0 of 22 at the first edge |
 | `5a66ddd` | grad_scalar's u delay as one register per stage | sign-off rtl check could not pair the stages, six registers reported |
 | `e1d4190` | port gating held released in test mode | flat timing, shift and capture: -470 ps from rst_n to the readies |
+| `c140dff` | stripe queues of 16 entries | workload with each row's keys in ascending order: 0.1774 coordinates per cycle at LANES = 4 |
+| `c140dff` | BIST request gated with a clk-edge copy of the AXI reset | an AXI reset close to a clk edge could leave BIST running until rst_n |
+| `5c767d0` | assertion that the BIST request changes only with a clk edge (simulation only) | the check of the previous row |
 
 The freeze fixes these outlines:
 
@@ -110,6 +113,20 @@ below:
   partition 3), the kv_store cycle counter (partition 91) and the
   partition's BIST done (partition 100). No stimulus that was tried
   reaches them.
+- The flat clock skew is 112.7 ps at SS against the limit of 120 ps (71.0 ps
+  in release 1.0). Each partition's 8 exit latches hang on the leaf that
+  drives its clock pin and delay that pin. A buffer of their own per group
+  of latches took the skew back but cost a scan input path 10.8 ps of setup
+  in the trial layout, and was not taken (`runs/repair_after_release.rst`).
+- row_ready, tile_ready, coord_ready and res_valid fall between clk edges
+  when rst_n asserts, and the AXI4-Lite handshakes when axi_rst_n asserts.
+  A partner whose registers these resets do not clear can see such a
+  handshake split. The integration notes do not yet require the partners to
+  be reset with the unit.
+- The TAP can capture BIST_STATUS while the core reset clears it, and the
+  crossing entry for that word gives no reason for the core reset.
+- LANES = 8 runs in RTL simulation only (`make check-rate-lanes8`). The
+  bench's runs take 41 s together, over the 40 s that sign-off asks for.
 - The top's LEF view holds 979 of its 1,033 pin shapes under an
   obstruction made by the pin's own wire, and no chip router was run on it;
   the top's Liberty has no arc from clk to axi_clk_out; the views' readback
@@ -151,7 +168,7 @@ signed off.
 The test command, which CI runs, is `bash .ci/run`. It runs the reference
 model's tests, checks that the generated files are current, runs the FP32
 library's unit tests, runs `signoff run --only lock,design,bench,mutants,coverage`
-at both levels, builds both levels to GDS with `make part top`, checks the
+at both levels, runs the workload at LANES = 8, builds both levels to GDS with `make part top`, checks the
 floorplan and the bump feed points, runs `signoff run --early` on both final
 DEFs, and runs the own checks below, each beside the bad input it must fail
 on.
@@ -162,7 +179,8 @@ on.
 | `make top` | top level from RTL to GDS, with the partition's views |
 | `make check-floorplan` | holds both placed levels to the floorplan targets |
 | `make eqcheck` | proves both final netlists equal to the RTL |
-| `make census` | SLVT share, utilization and scan chain lengths |
+| `make census` | SLVT share, utilization, scan chain lengths and the lockup latches' clocks |
+| `make check-rate-lanes8` | the sustained workload in both key orders at LANES = 8, in RTL simulation |
 | `make check-gatesim` | scan shift, BIST and four-state runs on the final netlists |
 | `make check-flat-timing check-clock` | flat timing and clock tree over both levels |
 | `make views` | hand-off views of both levels in `build/views/`, with a manifest and a readback of the top as a chip reads it |
