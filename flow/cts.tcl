@@ -216,7 +216,7 @@ repair_timing -setup
 
 # The SI hold checks of the scan cells stay active under scan_en = 0, so this
 # also repairs hold on the shift paths.
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 
 # ----------------------------------------------------------------------------
 # Detailed placement

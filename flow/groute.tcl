@@ -36,7 +36,7 @@ report_stage_timing groute_first
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_iterations $route_iterations \
     -congestion_report_file $congestion_file

@@ -131,6 +131,10 @@ set cts_cluster_diameter   20
 set clock_wire_layer       M5
 set clock_trunk_layers     M6-M7
 set hold_margin            10
+# Hold repair keeps this much setup slack. The hold buffers on the scan
+# inputs into the AXI registers form long chains, on which sign-off's
+# extraction read 10.7 ps more delay than the flow's.
+set hold_setup_margin      15
 
 # ----------------------------------------------------------------------------
 # Routing

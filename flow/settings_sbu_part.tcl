@@ -96,6 +96,7 @@ set cts_cluster_size       16
 set cts_cluster_diameter   20
 set clock_wire_layer       M5
 set hold_margin            10
+set hold_setup_margin      0
 
 # ----------------------------------------------------------------------------
 # Routing
