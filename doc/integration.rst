@@ -27,26 +27,26 @@ The core clock insertion from the clk pin to any register is at most 650 ps,
 and the skew at most 120 ps. Setup uncertainty is 25 ps and hold uncertainty
 8 ps on all clocks.
 
-The clock enters at the southwest corner. On the release build (the clean
-``make signoff`` run, runs 35 and 37 of the table of runs) the clock tree
-measures as in this table. The flat figures come from the own clock check
-over both levels with the flow's parasitics, and the port figures from the
-top's sign-off clocks check, over the registers that the port budgets count
-from.
+The clock enters at the southwest corner. The clock tree measures as in this
+table. The flat figures come from the own clock check over both levels with
+the flow's parasitics, on the layout of run 45 of the table of runs. The port
+figures come from the top's sign-off clocks check of run 44, over the
+registers that the port budgets count from. Both layouts share one clock
+tree.
 
 ======================================  ==========  ==========  ==========
 Figure (core clock, from the clk pin)   SS          TT          FF
 ======================================  ==========  ==========  ==========
-Largest insertion to a register, flat   573.2 ps    not run     357.3 ps
-Skew over all registers, flat           71.0 ps     not run     58.6 ps
-Mean arrival, 1,672 port registers      518.7 ps    387.6 ps    312.5 ps
-Port skew at those registers            11.6 ps     11.9 ps     14.3 ps
+Largest insertion to a register, flat   630.8 ps    not run     379.4 ps
+Skew over all registers, flat           114.4 ps    not run     72.2 ps
+Mean arrival, 1,672 port registers      531.0 ps    399.3 ps    323.1 ps
+Port skew at those registers            16.4 ps     11.8 ps     12.0 ps
 ======================================  ==========  ==========  ==========
 
-A unit's registers are clocked 0.52 ns after its clk pin at SS on average,
+A unit's registers are clocked 0.53 ns after its clk pin at SS on average,
 so the spine must deliver clk to the 16 units with matched arrival at their
 pins; the differences between units add to the skew seen by any path
-between them. axi_clk's mean arrival at its 106 port registers is 729.3 ps
+between them. axi_clk's mean arrival at its 106 port registers is 779.0 ps
 at SS.
 
 axi_clk changes only on rising edges of clk, and each of its high phases lasts
@@ -324,15 +324,15 @@ The top's Liberty holds the clock tree inside its arcs, while the port budgets
 of the SDC count from the mean clock arrival at the unit's registers. At the
 chip, the registers on the other side of each port must therefore be clocked
 at that arrival, which is what the matched insertion on the spine provides.
-The arrivals written with the views of the signed-off build (``make views``
-on the layout of run 40 of the table of runs, with the flow's parasitics) are
+The arrivals written with the views of the current build (``make views`` on
+the layout of run 45 of the table of runs, with the flow's parasitics) are
 given in this table.
 
 =======  ===========  ===========  ===========
 Clock    SS (ps)      TT (ps)      FF (ps)
 =======  ===========  ===========  ===========
-clk      497.8        377.4        307.5
-axi_clk  748.4        550.7        438.3
+clk      497.1        376.9        307.0
+axi_clk  740.2        545.6        434.4
 tck      28.6         22.3         18.6
 =======  ===========  ===========  ===========
 
@@ -411,17 +411,17 @@ derivation are in the Specification, section 6.
 10.1 Power
 ----------
 
-The figures below come from the whole sign-off runs of the clean
-``make signoff`` run (runs 35 and 37 of the table of runs), at the
+The figures below come from the whole sign-off runs 43 (partition) and 44
+(top, on the layout of run 40) of the table of runs, at the
 sustained workload of the bench at TT, with the memories' power as their
 Liberty views and the Specification, section 7.4, state it (an estimate).
 
 =========================  =====================  ==============================
 Figure                     sbu_part               sbu (four partitions included)
 =========================  =====================  ==============================
-Power at the workload      132.7 mW               625.7 mW
+Power at the workload      132.7 mW               626.5 mW
 Static IR drop, VDD        0.254% (limit 0.3%)    1.975% (limit 2.1%)
-Static IR drop, VSS        0.254% (limit 0.3%)    1.879% (limit 2.1%)
+Static IR drop, VSS        0.254% (limit 0.3%)    1.878% (limit 2.1%)
 =========================  =====================  ==============================
 
 The drops of the two grids add (Specification, section 7.4): at the

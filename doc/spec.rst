@@ -473,7 +473,7 @@ queue holds the running row's queued coordinates and all of the next row's
 (section 3.3). The testbench runs the workload with each row's keys
 interleaved over the stripes (case workload) and in ascending key order (case
 workload_sorted). Both orders measured 0.2417 at LANES = 4 in the sign-off
-bench of run 42 and 0.4682 at LANES = 8 (make check-rate-lanes8).
+bench of runs 43 and 44 and 0.4682 at LANES = 8 (make check-rate-lanes8).
 
 4 Memories
 ==========

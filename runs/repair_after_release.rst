@@ -84,16 +84,20 @@ output goes.
 3. Layout
 =========
 
-=====  ========================  ==============================================================
-Run    Flow                      Result
-=====  ========================  ==============================================================
-39     ``c140dff``, old stitch   lockup check: 67 of 67 latches on another branch
-40     ``ad8aa77``               lockup check: 67 of 67 on the launching leaf; routed clean
-42     trial, not taken          latches on buffers of their own; flat setup -10.8 ps
-=====  ========================  ==============================================================
+=====  ==============================  ===========================================================
+Run    Flow                            Result
+=====  ==============================  ===========================================================
+39     ``c140dff``, old stitch         lockup check: 67 of 67 latches on another branch
+40     ``ad8aa77``                     67 of 67 latches on the launching leaf; routed clean
+42     trial, not taken                a buffer copy per group of latches; flat setup -10.8 ps
+45     ``647af45``                     hold repair keeps 15 ps of setup; routed clean
+47     trial, not taken                run 42's buffer copies with run 45's margin; flat setup
+                                       -4.0 ps, clock slew 98.1 ps at SS
+=====  ==============================  ===========================================================
 
 The partition did not change. Its layout from an empty build folder came out
-byte for byte that of release 1.0 (GDS sha256 ``7438593b767fe771``).
+byte for byte that of release 1.0 (GDS sha256 ``7438593b767fe771``), and
+again after each flow change of this record.
 
 Run 39 laid out the repaired RTL with the old stitch. Its build was
 overwritten by run 40 after the lockup check had read it, for example::
@@ -109,62 +113,111 @@ a worst setup of 0.0 ps, a latch path borrowing exactly its slack, and a hold
 of +9.5 ps. The scripted ECO stage then repaired shift hold from the reset
 pins (-61.6 ps before, +6.9 ps after).
 
-Hanging the 8 exit latches of each partition on the leaf that drives the
-partition's clock pin delays that pin. The own clock check reads the flat
-skew as 112.7 ps at SS against 71.0 ps in release 1.0 (limit 120 ps), with
-the partition pins at 312.1 ps. Run 42 tried a copy of each launching leaf's
-buffer, fed from the same net, for each group of latches (38 buffers). The
-partition pins came back, but the layout changed enough that a scan input
-path, scan_in[20] into u_axi_regs.scratch[4], missed setup at SS by 10.8 ps
-in the flat check, so the flow of run 40 was kept and rebuilt byte for byte.
-The skew stands as an open item.
+Hanging the latches on their launching leaves costs the clock tree. The 8
+exit latches of each partition load the leaf that drives the partition's
+clock pin, and the own clock check reads the flat skew as 112.7 ps at SS
+against 71.0 ps in release 1.0 (limit 120 ps). The entry latches stand at
+the partitions' scan inputs, far from their launching registers, and make
+long leaf wires (103.2 ps of clock slew at scan_lockup_25_in at SS). Runs 42
+and 47 gave each group of latches with one launching leaf a copy of the
+leaf's buffer, fed from the same net and placed among them (38 buffers). The
+skew came back (77.2 ps in run 47), but the slew moved to the copies' input
+net (98.1 ps at SS at clkbuf_lockup_23/A), and the layout change cost a scan
+input path its setup (-10.8 ps in run 42, -4.0 ps in run 47 on scan_in[21]
+into u_axi_regs.scratch[30]). Neither was taken.
+
+Run 45 differs from run 40 in the hold repair only. Sign-off had read the
+path scan_in[19] into u_axi_regs.scratch[1] (14 hold buffers) 10.7 ps slower
+than the flow, which read +10.6 ps. With 15 ps of setup kept in hand, the
+flow reads +30.4 ps of setup on it at SS and +9.0 ps of hold at FF in func
+mode. The routed database met the flow's constraints (setup 0.0 ps on a
+borrowing latch, hold +7.6 ps), and the ECO stage ended at +11.5 ps of shift
+hold.
 
 4. Sign-off
 ===========
 
-Both runs used commit ``ad8aa77`` in a clone with the build of run 40 and
-the partition layout above. Run 41 was a partition run on ``c140dff``, before
-the bench changes, and was stopped after 21 checks had passed.
+Runs 43 and 44 used commit ``ad8aa77`` in a clone with the build of run 40
+and the partition layout above. Run 41 was a partition run on ``c140dff``,
+before the bench changes, and was stopped after 21 checks had passed.
 
 The partition's run 43 (``-j 6 --record``) took 52 minutes and ended in
 **SIGNOFF PASS sbu_part: 28 passed**, with every recorded figure equal to
 that of run 35 (setup +15.0 ps, hold +8.7 ps, 132.7 mW, IR drop 0.254%).
 Its bench ran 12 runs. The workload's two orders both gave 0.2417.
 
-The top's run 44 (``-j 8 --record``) started after run 43 on the same clone.
+The top's run 44 (``-j 8 --record``) took 3 hours 20 minutes and ended in::
+
+    SIGNOFF FAIL sbu (not signed off): 27 passed; failed: slack, clocks;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+============  =======  ===================================================================
+Check         Verdict  Figure or first item
+============  =======  ===================================================================
+slack         FAIL     108 of 111; setup -0.115 ps (func, bist, tap at SS), scan_in[19] to
+                       u_axi_regs.scratch[1]/SI, 1 endpoint; hold +3.6 ps
+clocks        FAIL     44 of 49; clock slew 82.9 ps at TT (limit 60 ps) at
+                       scan_lockup_17_in/CLK, 72 of 15,183 pins over; port skew 16.4 ps
+                       (clk, SS), clk mean 531.0 ps, axi_clk mean 779.0 ps
+size          PASS     72,249 cells, 15,116 registers
+bench         PASS     16 of 16, coord_rate 0.2417 in both key orders
+mutants       PASS     30 of 30, control 18 of 20; survivors 101 and 106
+coverage      PASS     100% lines and branches
+crossings     PASS     15 of 15
+routing       PASS     0 of 97,893 signal nets open, no violation
+ir            PASS     1.975% VDD, 1.878% VSS (limit 2.1%)
+power         PASS     626.5 mW at the workload (TT)
+drc           PASS     no marker on 448 of the 2,240 windows
+levels        PASS     the partition's report of run 43 says PASS
+============  =======  ===================================================================
+
+The other checks (lock, structure, design, equiv, rtl, gatesim, lvs,
+placement, grid, parasitics, electrical, corners, macros, sdc, constrained,
+exceptions, goals) passed. The run wrote its figures (setup -0.115 ps among
+them) to the clone's ``runs/signoff.csv``. They were not committed, so the
+record still holds the figures of release 1.0.
+
+Run 46 checked the layout of run 45 with ``signoff run signoff/sbu.toml
+--only slack,electrical`` (62 minutes): slack 111 of 111 items, setup 0.0 ps
+at SS (``u_part0/scan_out[0]`` into ``scan_lockup_0_out``, a latch that
+borrows), hold +9.5 ps at FF; electrical 31 of 31. The other checks were not
+run on that layout, the clock slew among them, which it shares with run 40.
 
 5. Own checks
 =============
 
-The own checks of ``make signoff`` ran on the build of run 40 with 4 threads.
-All passed. Their figures are given in this table.
+The own checks of ``make signoff`` ran on the builds of runs 40 and 45 with
+4 threads. All passed on both. The figures of run 45 are given in this
+table.
 
 =====================  ==========================================================================
 Check                  Result
 =====================  ==========================================================================
-Flat timing            five modes, SS and FF: setup 0.0 ps at SS (latch borrowing) and +109.1 ps
-                       at FF, hold +9.1 ps (func, bist, tap) and +6.4 ps (shift, capture) at FF
-Clock tree, flat       SS: insertion mean 583.1 ps, max 630.0 ps, skew 112.7 ps; FF: max
-                       378.8 ps, skew 72.1 ps (limits 650 ps and 120 ps)
-SLVT census            16.2% of 94,224 cells (sbu), 14.5% of 461,680 over the unit (limit 25%)
+Flat timing            five modes, SS and FF: setup 0.0 ps at SS (latch borrowing) and +109.5 ps
+                       at FF, hold +9.1 ps at FF in every mode
+Clock tree, flat       SS: insertion mean 583.4 ps, max 630.8 ps, skew 114.4 ps; FF: max
+                       379.4 ps, skew 72.2 ps (limits 650 ps and 120 ps)
+SLVT census            14.1% (sbu_part), 14.2% of 94,339 cells (sbu), 14.1% over the unit
 Scan chain lengths     32 chains of 2,354 to 2,356 flops, spread 0.08%
 Lockup latches         67 of 67 on their launching leaf
 Scan shift             partition: 8 of 8 chains; top: 32 of 32 chains
 BIST, final netlists   50 of 50 runs
 Four-state run         XPROP PASS
-eqcheck                sbu_part EQUIVALENT, sbu EQUIVALENT (3,473 compare points)
+eqcheck                sbu_part EQUIVALENT (2,495 compare points), sbu EQUIVALENT (3,473)
 Floorplan, bumps       both pass
 =====================  ==========================================================================
 
-``make views`` on the same build wrote 37 files. The readback met the func
-mode at SS (+22.1 ps setup, +15.5 ps hold) and at FF (+205.4 ps setup,
-+2.7 ps hold).
+``make views`` on the build of run 45 wrote 37 files. The readback met the
+func mode at SS (+29.8 ps setup, +35.0 ps hold) and at FF (+197.1 ps setup,
++12.2 ps hold).
 
 6. Not checked
 ==============
 
+- The top's whole sign-off has not run on the layout of run 45. Its clock
+  slew is expected to miss as in run 44, because the clock tree is the same.
 - LANES = 8 was run in RTL simulation only, with the workload's two orders.
 - The reset sweep covers three points of the request. A split is shown by the
   assertion, not by the outcome checks, in zero-delay simulation.
-- The bench's runs now take 41 s together, over the 40 s that sign-off asks
-  for, which makes its gate-level and mutant runs slower.
+- The bench's runs take 41 to 45 s together, over the 40 s that sign-off
+  asks for, which makes its gate-level and mutant runs slower.

@@ -57,4 +57,8 @@ Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   D
 41   sbu_part  sign-off    4       stopped     n/a        stopped   n/a        n/a   79,737        repair_after_release.rst
 42   sbu       route       4       -5.7        -9.9       9.8       1 edge     0     106,880       repair_after_release.rst
 43   sbu_part  sign-off    4       15.0        n/a        8.7       n/a        0     79,737        repair_after_release.rst
+44   sbu       sign-off    4       -0.1        n/a        3.6       n/a        0     72,249        repair_after_release.rst
+45   sbu       route       4       0.0         0.0        7.6       1 edge     0     106,656       repair_after_release.rst
+46   sbu       slack only  4       0.0         n/a        9.5       n/a        n/a   n/a           repair_after_release.rst
+47   sbu       route       4       -0.2        -0.2       -0.3      n/a        0     107,673       repair_after_release.rst
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================
