@@ -126,7 +126,8 @@ net (98.1 ps at SS at clkbuf_lockup_23/A), and the layout change cost a scan
 input path its setup (-10.8 ps in run 42, -4.0 ps in run 47 on scan_in[21]
 into u_axi_regs.scratch[30]). Neither was taken.
 
-Run 45 differs from run 40 in the hold repair only. Sign-off had read the
+Run 45 differs from run 40 in the hold repair only. Its GDS (sha256
+``12b5c4b967eb478f``) came out the same when it was built again after run 47. Sign-off had read the
 path scan_in[19] into u_axi_regs.scratch[1] (14 hold buffers) 10.7 ps slower
 than the flow, which read +10.6 ps. With 15 ps of setup kept in hand, the
 flow reads +30.4 ps of setup on it at SS and +9.0 ps of hold at FF in func

@@ -12,8 +12,8 @@ hardened partitions, `sbu_part`, each holding one stripe of 32 keys of a
 
 ![Routed top level](doc/images/sbu_routed.png)
 
-The picture shows the routed top level: the four partitions side by side above
-the strip that holds the top's memories and logic. The routed partition is
+The picture shows the routed top level of run 45: the four partitions side by
+side above the strip that holds the top's memories and logic. The routed partition is
 `doc/images/sbu_part_routed.png`.
 
 ## Status
