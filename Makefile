@@ -33,6 +33,8 @@ TOP_RTL     := $(PART_RTL) $(TOP_PKGS) $(filter-out $(TOP_PKGS),$(sort $(wildcar
 
 PART_SDC := constraints/sbu_part_flow.sdc
 TOP_SDC  := constraints/sbu_flow.sdc
+# The top's layout stages add one exception on the stitched chains.
+TOP_LAYOUT_SDC := constraints/sbu_layout.sdc
 
 # The mode files source their shared parts, which count as inputs too.
 PART_SDC_FILES := $(PART_SDC) $(sort $(wildcard constraints/part/*.sdc))
@@ -220,12 +222,12 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 # Top: floorplan, power grid and scan swap
 # ----------------------------------------------------------------------------
 
-TOP_LAYOUT_ENV = SDC_FILE=$(TOP_SDC) CELL_LIBS="$(SLOW_CELL_LIBS)" \
+TOP_LAYOUT_ENV = SDC_FILE=$(TOP_LAYOUT_SDC) CELL_LIBS="$(SLOW_CELL_LIBS)" \
     MACRO_LIBS="$(TOP_MACRO_LIBS) $(PART)/sbu_part_slow.lib" \
     MACRO_LEFS="$(TOP_MACRO_LEFS) $(PART)/sbu_part.lef"
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v $(PART_VIEWS) FORCE
-	@$(PYTHON) flow/stamp.py $@ $< $(PART_VIEWS) $(FLOORPLAN_SCRIPTS) flow/pdn_sbu.tcl $(TOP_SDC_FILES)
+	@$(PYTHON) flow/stamp.py $@ $< $(PART_VIEWS) $(FLOORPLAN_SCRIPTS) flow/pdn_sbu.tcl $(TOP_LAYOUT_SDC) $(TOP_SDC_FILES)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(PYTHON) flow/floorplan.py --level sbu --netlist $(TOP)/synth.v \
@@ -241,7 +243,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 
 $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< flow/place.tcl flow/pins.tcl tools/hooks/place.tcl $(LAYOUT_COMMON) \
-	  flow/settings_sbu.tcl $(TOP_SDC_FILES)
+	  flow/settings_sbu.tcl $(TOP_LAYOUT_SDC) $(TOP_SDC_FILES)
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_layout,sbu,flow/place.tcl,place.log,$(TOP_LAYOUT_ENV))
@@ -250,7 +252,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 # Top: scan chains through the partitions
 # ----------------------------------------------------------------------------
 
-TOP_STAGE_INPUTS = $(LAYOUT_COMMON) flow/settings_sbu.tcl $(TOP_SDC_FILES)
+TOP_STAGE_INPUTS = $(LAYOUT_COMMON) flow/settings_sbu.tcl $(TOP_LAYOUT_SDC) $(TOP_SDC_FILES)
 TOP_SCAN_ENV = $(TOP_LAYOUT_ENV) SCAN_SEGMENTS=$(PART)/sbu_part_scan_chains.txt
 
 $(TOP)/scan.stamp: $(TOP)/place.odb FORCE

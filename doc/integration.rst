@@ -201,8 +201,8 @@ final netlist each holds 2,354 to 2,356 scan flops, and none inverts. Chain c
 starts and ends in the top and passes through segment c mod 8 of partition
 c / 8 (u_part0 to u_part3), with a lockup latch on the way in and on the way
 out, each clocked from the branch that launches its bit. Chains 19, 20 and 21
-have one more lockup latch where they pass between the clk and axi_clk
-branches. The order of every chain is given in the scan chain
+have two more lockup latches, where they pass into the axi_clk branch and
+back out of it. The order of every chain is given in the scan chain
 definitions of each level.
 
 At the chip the 32 pairs can be wired to the chip's scan channels or to its

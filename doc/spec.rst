@@ -575,6 +575,14 @@ Partition    clocks, boundary, ports
 There are no multicycle paths, and the only false paths are hold-only paths
 from the asynchronous reset inputs and the tck crossings.
 
+Synthesis and layout use one more file a level (sbu_flow.sdc and
+sbu_part_flow.sdc), which times every mode at once at the functional clock,
+with the BIST collars and scan_en free. At the top it leaves out the setup of
+scan_en against that clock, and the top's layout stages (sbu_layout.sdc) also
+leave out the setup of the scan gates' data inputs at the partitions' scan
+inputs. Both carry data only in shift, whose mode times them at 10 ns, and
+their hold is still repaired.
+
 6 Floorplan
 ===========
 

@@ -124,12 +124,19 @@ before it, the latch out of a partition from the leaf that drives the
 partition's clock pin, and a latch between branches from the branch that the
 chain leaves. The latch opens half a period after the launching edge, so shift
 stays safe at the fast corner whatever the insertion of the capturing branch.
+Each latch into a partition stands beside the register that launches its bit,
+which is the top register nearest the partition's scan input, and a
+partition's 8 exit latches stand together by its clock pin, so that no latch
+lengthens the wire of the clock leaf that it hangs on.
 In test mode the divider is bypassed and axi_clk carries clk, but the two
-branches have different insertion delays. In the final netlist every chain has
-the two boundary latches, and chains 19, 20 and 21 have one more between the
-branches, 67 latches in all, each on its launching leaf (make
-check-lockup-clocks). The chains are ordered by placement and stitched by the layout flow,
-and scan_out is tied to 0 in the RTL. The TAP and the macros are outside the
+branches have different insertion delays. The scan inputs are timed against
+the mean clk arrival, so a chain with registers on the axi_clk branch starts at
+the clk register nearest its scan input and enters the axi_clk branch through
+a latch. In the final netlist every chain has the two boundary latches, and
+chains 19, 20 and 21 have two more, into the axi_clk branch and back out of
+it, 70 latches in all, each on its launching leaf (make check-lockup-clocks).
+The chains are ordered by placement and stitched by the layout flow, and
+scan_out is tied to 0 in the RTL. The TAP and the macros are outside the
 chains.
 
 Shift runs with test_mode = 1 and scan_en = 1, and capture with test_mode = 1 and

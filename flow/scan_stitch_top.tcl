@@ -77,6 +77,34 @@ proc part_gate {block db partition chain data_net x y} {
     return $net
 }
 
+# Index of the cell nearest to a point, by Manhattan distance
+proc nearest {cells x y} {
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach cell $cells {
+        set distance [expr {abs([lindex $cell 1] - $x) + abs([lindex $cell 2] - $y)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    if {$best < 0} {
+        error "scan_stitch_top.tcl: no register to choose from"
+    }
+    return $best
+}
+
+proc port_xy {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan_stitch_top.tcl: no port $name"
+    }
+    set box [$bterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # ----------------------------------------------------------------------------
 # Scan cells by location and branch
 # ----------------------------------------------------------------------------
@@ -113,10 +141,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set stripe_cells [lrange $cells $first [expr {$first + $length - 1}]]
     incr first $length
 
+    set partition [$block findInst "u_part[expr {$chain / $scan_partition_chains}]"]
+    if {$partition eq "NULL"} {
+        error "scan_stitch_top.tcl: no partition for chain $chain"
+    }
+    set segment [expr {$chain % $scan_partition_chains}]
+
     # The stripe's half nearer the scan input runs north to the partition and
     # the other half comes back south to the scan output, so that both ports
     # and both partition pins meet top registers. Registers behind the divider
-    # start the chain, because they stand by the AXI pins on the south edge.
+    # come early in the chain, because they stand by the AXI pins on the south
+    # edge.
     set divided {}
     set direct {}
     foreach cell $stripe_cells {
@@ -131,12 +166,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set east [lrange $direct $half end]
     set middle [lindex $direct $half 1]
     if {[port_x $block "scan_in\[$chain\]"] <= $middle} {
-        set outward [concat [serpentine $divided $band 1] [serpentine $west $band 1]]
+        set outbound $west
         set homeward [serpentine $east $band 0]
     } else {
-        set outward [concat [serpentine $divided $band 1] [serpentine $east $band 1]]
+        set outbound $east
         set homeward [serpentine $west $band 0]
     }
+
+    # The register nearest the partition's scan input ends the way out, so
+    # that the entry latch beside it stands near the pin as well and its
+    # wire into the partition stays short.
+    set part_in [$partition findITerm "scan_in\[$segment\]"]
+    lassign [$part_in getAvgXY] found x y
+    set index [nearest $outbound $x $y]
+    set closing [lindex $outbound $index]
+    set outbound [lreplace $outbound $index $index]
+
+    # The scan input is timed against the mean clk arrival, and the divided
+    # branch arrives later, so a chain with registers behind the divider
+    # takes the clk register nearest the scan input first. The lockup latch
+    # after it then gives the divided registers their hold.
+    set opening {}
+    if {[llength $divided]} {
+        lassign [port_xy $block "scan_in\[$chain\]"] x y
+        set index [nearest $outbound $x $y]
+        set opening [list [lindex $outbound $index]]
+        set outbound [lreplace $outbound $index $index]
+    }
+    set outward [concat $opening [serpentine $divided $band 1] [serpentine $outbound $band 1] [list $closing]]
     set last [[lindex $homeward end 0] getName]
     foreach pattern $sync_first_stages {
         if {[string match $pattern $last]} {
@@ -145,12 +202,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
 
-    set partition [$block findInst "u_part[expr {$chain / $scan_partition_chains}]"]
-    if {$partition eq "NULL"} {
-        error "scan_stitch_top.tcl: no partition for chain $chain"
-    }
-    set segment [expr {$chain % $scan_partition_chains}]
-
     set net [scan_in_net $block $chain]
 
     set position 0
@@ -158,15 +209,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach cell [concat $outward [list partition] $homeward] {
         if {$cell eq "partition"} {
             # Into the partition through a lockup latch on the last top
-            # register's branch. The latch stands at the partition's pin,
-            # because in functional mode its path into the partition has only
-            # the half period after the latch opens.
-            set part_in [$partition findITerm "scan_in\[$segment\]"]
-            lassign [$part_in getAvgXY] found x y
-            set y [expr {$y - round(2 * $scan_band * [$block getDbUnitsPerMicron])}]
+            # register's branch. The latch stands beside that register, on
+            # its clock leaf, so that its clock wire is as short as the
+            # register's. The gate stands at the partition's pin.
+            lassign [center [lindex $previous 0]] x y
             set net [lockup $block $db $scan_lockup "scan_lockup_${chain}_in" \
                 [[[lindex $previous 0] findITerm CLK] getNet] $net $x $y]
             incr lockups
+            lassign [$part_in getAvgXY] found x y
+            set y [expr {$y - round(2 * $scan_band * [$block getDbUnitsPerMicron])}]
             set net [part_gate $block $db $partition $chain $net $x $y]
             set tie_net [$part_in getNet]
             if {$tie_net ne "NULL"} {
@@ -184,12 +235,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 error "scan_stitch_top.tcl: [$partition getName]/scan_out\[$segment\] already has loads"
             }
 
-            # Out of it through one on the partition's own branch, beside
-            # the partition's pin like the latch on the way in
-            lassign [$part_out getAvgXY] found x y
+            # Out of it through one on the partition's own branch. The
+            # partition's exit latches stand together by its clock pin, so
+            # that they add little wire to the clock net that feeds it.
+            set part_clock [$partition findITerm $::scan_part_clock]
+            lassign [$part_clock getAvgXY] found x y
             set y [expr {$y - round(2 * $scan_band * [$block getDbUnitsPerMicron])}]
             set net [lockup $block $db $scan_lockup "scan_lockup_${chain}_out" \
-                [[$partition findITerm $::scan_part_clock] getNet] $net $x $y]
+                [$part_clock getNet] $net $x $y]
             incr lockups
             set previous ""
             continue

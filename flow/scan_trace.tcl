@@ -7,9 +7,10 @@
 
 set block [ord::get_db_block]
 
-# Timing repair may swap a cell to another threshold voltage.
+# Timing repair may resize a cell or swap it to another threshold voltage:
+# the name up to its drive strength gives the function.
 proc same_cell {master reference} {
-    expr {[regsub {_(L|R|SL)$} $master ""] eq [regsub {_(L|R|SL)$} $reference ""]}
+    expr {[regsub {x[0-9p]+f?_.*$} $master ""] eq [regsub {x[0-9p]+f?_.*$} $reference ""]}
 }
 
 # Scan inputs reached from a net through buffers and inverters, each with the
