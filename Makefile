@@ -300,12 +300,19 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 
 TOP_ECO_SDC := constraints/sbu_shift.sdc
 
+# Hold is repaired at the fast corner alone, as sign-off reads it. With the
+# slow corner loaded too, the session read the hold of inputs timed from the
+# mean clock arrival up to 11 ps better than a session of the fast corner
+# alone, where one scan input was left at +0.5 ps.
+TOP_ECO_ENV = $(TOP_LAYOUT_ENV) CORNERS=fast FAST_CELL_LIBS="$(FAST_CELL_LIBS)" \
+    FAST_MACRO_LIBS="$(TOP_MACRO_LIBS) $(PART)/sbu_part_fast.lib" ECO_SDC=$(TOP_ECO_SDC)
+
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< $(TOP)/route_summary.rpt flow/eco.tcl $(wildcard tools/hooks/eco.tcl) \
-	  $(TOP_ECO_SDC) $(TOP_STAGE_INPUTS)
+	  $(TOP_ECO_SDC) $(TOP_STAGE_INPUTS) -- "corners fast"
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
-	$(call run_layout,sbu,flow/eco.tcl,eco.log,$(TOP_REPAIR_ENV) ECO_SDC=$(TOP_ECO_SDC))
+	$(call run_layout,sbu,flow/eco.tcl,eco.log,$(TOP_ECO_ENV))
 
 $(TOP)/final.stamp: $(TOP)/eco.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< flow/final.tcl flow/scan_trace.tcl $(PART)/sbu_part_scan_chains.txt \

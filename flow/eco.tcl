@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : scan-mode hold repair on the routed top
+# eco.tcl : scan-mode hold repair on the routed top, at the fast corner
 # ============================================================================
 
 source flow/common.tcl
@@ -16,7 +16,8 @@ set ::clock_tree_built 1
 # synchronizers and the AXI registers are clocked later than that mean, so
 # these inputs need hold that the layout SDC, at the functional clocks, never
 # asks for. They are repaired here under the shift mode's own file, where
-# setup has the whole 10 ns period.
+# setup has the whole 10 ns period, in a session of the fast corner alone, so
+# that each budget counts from that corner's own mean arrival.
 if {[info commands at_mean_arrival] eq ""} {
     source /opt/signoff/sdc.tcl
 }
