@@ -325,15 +325,15 @@ of the SDC count from the mean clock arrival at the unit's registers. At the
 chip, the registers on the other side of each port must therefore be clocked
 at that arrival, which is what the matched insertion on the spine provides.
 The arrivals written with the views of the current build (``make views`` on
-the layout of run 45 of the table of runs, with the flow's parasitics) are
+the layout of run 54 of the table of runs, with the flow's parasitics) are
 given in this table.
 
 =======  ===========  ===========  ===========
 Clock    SS (ps)      TT (ps)      FF (ps)
 =======  ===========  ===========  ===========
-clk      497.1        376.9        307.0
-axi_clk  740.2        545.6        434.4
-tck      28.6         22.3         18.6
+clk      489.5        370.7        301.9
+axi_clk  733.9        537.8        425.8
+tck      28.6         22.2         18.6
 =======  ===========  ===========  ===========
 
 The divider is inside the model, which times the AXI registers from its clk

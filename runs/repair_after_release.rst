@@ -93,6 +93,17 @@ Run    Flow                            Result
 45     ``647af45``                     hold repair keeps 15 ps of setup; routed clean
 47     trial, not taken                run 42's buffer copies with run 45's margin; flat setup
                                        -4.0 ps, clock slew 98.1 ps at SS
+48     trial, entry latches beside     routed clean; flow setup -9.2 ps on the entry latches'
+       their registers                 paths; top clock pins at most 56.3 ps at TT
+49     trial, exit latches by the      global route WNS -42.4 ps on the entry latches' paths,
+       partition's clock pin           stopped by the route gate (-42 ps)
+50     trial, chains' ends on the      global route WNS -43.0 ps, stopped by the route gate
+       nearest registers
+51     ``1891610``                     routed clean; flow setup -0.0 ps, hold +10.2 ps; flat
+                                       hold +0.5 ps at FF on scan_in[29]
+53     trial, ECO at the fast corner   623 hold buffers on run 51's routed database; flat hold
+       alone                           +11.5 ps
+54     ``1c61c47``                     run 53 through make; routed clean
 =====  ==============================  ===========================================================
 
 The partition did not change. Its layout from an empty build folder came out
@@ -134,6 +145,43 @@ flow reads +30.4 ps of setup on it at SS and +9.0 ps of hold at FF in func
 mode. The routed database met the flow's constraints (setup 0.0 ps on a
 borrowing latch, hold +7.6 ps), and the ECO stage ended at +11.5 ps of shift
 hold.
+
+Runs 48 to 54 mended the clock slew of run 44 where it arose. Run 48 stood
+each entry latch beside the register that launches its bit, on that
+register's leaf, instead of at the partition's scan input. The top's clock
+pins then read at most 56.3 ps at TT in a flat session of that corner (the
+sign-off limit is 60 ps), the exit latches the highest. The 8 exit latches of
+each partition stood along its scan outputs, up to 54 um either side of its
+clock pin, on the leaf that feeds that pin, whose slew they also raised.
+Run 48's final stage first stopped in the chain trace, which took the scan
+gate that timing repair had resized to AND2x4 for another cell; the trace
+now compares cells up to their drive strength.
+
+Run 49 stood the exit latches together by the partition's clock pin. With
+the partition's clock pin lighter, its clock came earlier, and the entry
+latches' paths into the partitions reached -42.4 ps at global route. Such a
+path starts half a period after the top's late leaves (the latch's clock at
+630 ps at SS) and ends at the partition's early clock pin (277 ps), so it
+cannot fit at the functional clock wherever the latch stands. Run 50 also
+took the top register nearest the partition's scan input as the last before
+the partition, which shortened the wire after the latch, and started each
+chain that holds axi_clk registers at the clk register nearest its scan
+input: scan_in[21] into u_axi_regs.scratch[30] had needed 12 hold buffers
+and missed setup by 31.1 ps at global route. Global route still read
+-43.0 ps on the entry latches' paths. These paths carry data only with
+scan_en at 1, through the AND gate at each partition's scan input, which
+holds the input at 0 otherwise, and sign-off's shift mode times them at
+10 ns. Run 51 added the top's layout constraints (``constraints/sbu_layout.sdc``),
+which leave their setup out of layout as the flow already did for scan_en,
+and routed clean with 105,924 cells (106,656 in run 45).
+
+On run 51 the flat check read a hold of +0.5 ps at FF on scan_in[29] into
+u_res_out.out_entry[334], where the ECO stage, with both corners loaded,
+read at least +11.5 ps. Run 53 repeated the ECO on run 51's routed database
+with the fast corner alone: it inserted 623 hold buffers instead of 351,
+and the flat check then read +11.5 ps at the top, as the ECO session did.
+Run 54 is that flow through make (commit ``1c61c47``). Its GDS (sha256
+``650f4dff8164d330``) came out the same in the sign-off clone.
 
 4. Sign-off
 ===========
@@ -184,6 +232,13 @@ at SS (``u_part0/scan_out[0]`` into ``scan_lockup_0_out``, a latch that
 borrows), hold +9.5 ps at FF; electrical 31 of 31. The other checks were not
 run on that layout, the clock slew among them, which it shares with run 40.
 
+Runs 52 and 55 used commit ``1c61c47`` in the clone, whose build was
+brought up to that commit by make and gave the GDS of run 54.
+
+The partition's run 52 (``-j 6 --record``) took 37 minutes and ended in
+**SIGNOFF PASS sbu_part: 28 passed**, with every recorded figure equal to
+that of run 43.
+
 5. Own checks
 =============
 
@@ -212,11 +267,52 @@ Floorplan, bumps       both pass
 func mode at SS (+29.8 ps setup, +35.0 ps hold) and at FF (+197.1 ps setup,
 +12.2 ps hold).
 
+The same checks ran on the build of run 54 (commit ``1c61c47``) with 4
+threads, and all passed:
+
+=====================  ==========================================================================
+Check                  Result
+=====================  ==========================================================================
+Flat timing            five modes, SS and FF: setup 0.0 ps at SS (latch borrowing), +109.3 ps at
+                       FF; hold +9.1 ps at FF in every mode, +11.5 ps at the top
+Clock tree, flat       SS: insertion mean 545.1 ps, max 578.3 ps, skew 72.9 ps; FF: max
+                       359.9 ps, skew 58.2 ps; clock-path slew (no limit) 85.4 ps at SS and
+                       59.9 ps at FF, both at clkbuf_leaf_439_clk/A
+SLVT census            14.1% (sbu_part), 11.6% of 93,986 cells (sbu), 13.6% over the unit
+Scan chain lengths     32 chains of 2,354 to 2,356 flops, spread 0.08%
+Lockup latches         70 of 70 on their launching leaf
+Scan shift             partition: 8 of 8 chains; top: 32 of 32 chains
+BIST, final netlists   50 of 50 runs
+Four-state run         XPROP PASS
+eqcheck                sbu_part EQUIVALENT (2,495 compare points), sbu EQUIVALENT (3,473)
+Floorplan, bumps       both pass
+=====================  ==========================================================================
+
+The clock-path slew at TT, the corner of sign-off's clock slew limit, was
+read outside make, with the own clock check's script and a copy of it that
+lists every clock pin over 45 ps, in flat sessions of the typical corner.
+On the build of run 48 the top's clock pins read at most 56.3 ps
+(scan_lockup_23_out/CLK). On the build of run 54 no top register or latch
+clock pin read over 45 ps, nor any partition's root buffer input over
+47.5 ps. The 32 pins over 60 ps are leaf buffer inputs on two nets where
+the tree builder drives many leaf buffers from one BUFx12:
+clknet_9_12__f_clk with 46 (22 over, at most 67.5 ps) and
+clknet_9_16__f_clk with 39 (10 over, at most 62.9 ps). Sign-off's limit
+does not cover them.
+
+``make views`` on the build of run 54 wrote 37 files. The readback met the
+func mode at SS (+12.4 ps setup, +35.6 ps hold) and at FF (+196.2 ps setup,
++12.5 ps hold). The mean clock arrivals of the views are clk 489.5 ps,
+axi_clk 733.9 ps and tck 28.6 ps at SS.
+
 6. Not checked
 ==============
 
-- The top's whole sign-off has not run on the layout of run 45. Its clock
-  slew is expected to miss as in run 44, because the clock tree is the same.
+- The top's whole sign-off has not run on the layouts of runs 45 and 48 to
+  51.
+- The clock-path slew at TT was read outside make; the own clock check reads
+  SS and FF and reports the slew without judging it, since the constraints
+  set no clock-path limit.
 - LANES = 8 was run in RTL simulation only, with the workload's two orders.
 - The reset sweep covers three points of the request. A split is shown by the
   assertion, not by the outcome checks, in zero-delay simulation.

@@ -9,7 +9,9 @@ clock tree. Figures that rest on the typical-only memory views are estimates.
 Each run's record is named in the last column. Sign-off rows give the
 sign-off's own worst slacks over every mode and corner and its synthesis
 cell count; route rows give the flow's figures and the cells after
-routing.
+routing. Global route rows (gl. route) give the flow's figures at that stage,
+and ECO rows the hold that the scan-mode ECO stage reads at FF under the
+shift mode's constraints, with the cells after it.
 
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================
 Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   DRC   Cells         Record
@@ -61,4 +63,11 @@ Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   D
 45   sbu       route       4       0.0         0.0        7.6       1 edge     0     106,656       repair_after_release.rst
 46   sbu       slack only  4       0.0         n/a        9.5       n/a        n/a   n/a           repair_after_release.rst
 47   sbu       route       4       -0.2        -0.2       -0.3      n/a        0     107,673       repair_after_release.rst
+48   sbu       route       4       -9.2        -27.2      10.0      3 edges    0     107,665       repair_after_release.rst
+49   sbu       gl. route   4       -42.4       -483.5     11.6      1 edge     n/a   107,198       repair_after_release.rst
+50   sbu       gl. route   4       -43.0       -497.0     10.0      1 edge     n/a   106,254       repair_after_release.rst
+51   sbu       route       4       0.0         0.0        10.2      1 edge     0     105,924       repair_after_release.rst
+52   sbu_part  sign-off    4       15.0        n/a        8.7       n/a        0     79,737        repair_after_release.rst
+53   sbu       ECO         4       n/a         n/a        11.5      n/a        0     106,547       repair_after_release.rst
+54   sbu       ECO         4       n/a         n/a        11.5      n/a        0     106,547       repair_after_release.rst
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================
