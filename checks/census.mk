@@ -123,16 +123,23 @@ check-scan-lengths-case: | $(CENSUS_LOGS)
 # Lockup latch clocks
 # ----------------------------------------------------------------------------
 
-# Each top chain has a latch into and one out of its partition.
+# Each top chain has a latch into and one out of its partition. Each
+# partition scan input comes from a gate that scan_en opens, which is the
+# reason the top's layout constraints give for leaving out its setup.
 TOP_LOCKUP    := DLLx1_ASAP7_75t_L
 LOCKUP_CASE   := tests/cases/lockup_clock_capture
+SCAN_GATE_CASE := tests/cases/scan_gate_enable
 
 check-lockup-clocks:
 	$(call need,$(CENSUS_TOP_NETLIST) $(BUILD)/sbu_part/sbu_part.lef)
 	$(PYTHON) checks/lockup_clocks.py $(CENSUS_TOP_NETLIST) --lef $(CELL_LEFS) $(TOP_MACRO_LEFS) \
-	  $(BUILD)/sbu_part/sbu_part.lef --lockup $(TOP_LOCKUP) --block sbu_part --at-least $$(( 2 * $(TOP_SCAN_CHAINS) ))
+	  $(BUILD)/sbu_part/sbu_part.lef --lockup $(TOP_LOCKUP) --block sbu_part --at-least $$(( 2 * $(TOP_SCAN_CHAINS) )) \
+	  --gated-pin scan_in --enable scan_en
 
 check-lockup-clocks-case: | $(CENSUS_LOGS)
 	! $(PYTHON) checks/lockup_clocks.py $(LOCKUP_CASE)/sbu.v --lef $(LOCKUP_CASE)/cells.lef --lockup $(TOP_LOCKUP) \
 	  --block sbu_part --at-least 2 > $(CENSUS_LOGS)/lockup_case.log 2>&1
 	$(call expect_lines,$(LOCKUP_CASE)/expect.txt,$(CENSUS_LOGS)/lockup_case.log)
+	! $(PYTHON) checks/lockup_clocks.py $(SCAN_GATE_CASE)/sbu.v --lef $(SCAN_GATE_CASE)/cells.lef --lockup $(TOP_LOCKUP) \
+	  --block sbu_part --at-least 0 --gated-pin scan_in --enable scan_en > $(CENSUS_LOGS)/scan_gate_case.log 2>&1
+	$(call expect_lines,$(SCAN_GATE_CASE)/expect.txt,$(CENSUS_LOGS)/scan_gate_case.log)

@@ -581,7 +581,8 @@ with the BIST collars and scan_en free. At the top it leaves out the setup of
 scan_en against that clock, and the top's layout stages (sbu_layout.sdc) also
 leave out the setup of the scan gates' data inputs at the partitions' scan
 inputs. Both carry data only in shift, whose mode times them at 10 ns, and
-their hold is still repaired.
+their hold is still repaired. That each scan gate takes scan_en is checked on
+the final netlist (make check-lockup-clocks).
 
 6 Floorplan
 ===========

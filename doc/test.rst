@@ -134,7 +134,9 @@ the mean clk arrival, so a chain with registers on the axi_clk branch starts at
 the clk register nearest its scan input and enters the axi_clk branch through
 a latch. In the final netlist every chain has the two boundary latches, and
 chains 19, 20 and 21 have two more, into the axi_clk branch and back out of
-it, 70 latches in all, each on its launching leaf (make check-lockup-clocks).
+it, 70 latches in all, each on its launching leaf. Each partition scan input
+comes from an AND gate that scan_en opens (make check-lockup-clocks checks
+both).
 The chains are ordered by placement and stitched by the layout flow, and
 scan_out is tied to 0 in the RTL. The TAP and the macros are outside the
 chains.
