@@ -29,24 +29,23 @@ and the skew at most 120 ps. Setup uncertainty is 25 ps and hold uncertainty
 
 The clock enters at the southwest corner. The clock tree measures as in this
 table. The flat figures come from the own clock check over both levels with
-the flow's parasitics, on the layout of run 45 of the table of runs. The port
-figures come from the top's sign-off clocks check of run 44, over the
-registers that the port budgets count from. Both layouts share one clock
-tree.
+the flow's parasitics, on the layout of run 54 of the table of runs. The port
+figures come from the top's sign-off clocks check of run 55 on the same
+layout, over the registers that the port budgets count from.
 
 ======================================  ==========  ==========  ==========
 Figure (core clock, from the clk pin)   SS          TT          FF
 ======================================  ==========  ==========  ==========
-Largest insertion to a register, flat   630.8 ps    not run     379.4 ps
-Skew over all registers, flat           114.4 ps    not run     72.2 ps
-Mean arrival, 1,672 port registers      531.0 ps    399.3 ps    323.1 ps
-Port skew at those registers            16.4 ps     11.8 ps     12.0 ps
+Largest insertion to a register, flat   578.3 ps    not run     359.9 ps
+Skew over all registers, flat           72.9 ps     not run     58.2 ps
+Mean arrival, 1,675 port registers      529.9 ps    398.6 ps    322.9 ps
+Port skew at those registers            15.4 ps     10.7 ps     13.2 ps
 ======================================  ==========  ==========  ==========
 
 A unit's registers are clocked 0.53 ns after its clk pin at SS on average,
 so the spine must deliver clk to the 16 units with matched arrival at their
 pins; the differences between units add to the skew seen by any path
-between them. axi_clk's mean arrival at its 106 port registers is 779.0 ps
+between them. axi_clk's mean arrival at its 106 port registers is 772.6 ps
 at SS.
 
 axi_clk changes only on rising edges of clk, and each of its high phases lasts
@@ -411,15 +410,15 @@ derivation are in the Specification, section 6.
 10.1 Power
 ----------
 
-The figures below come from the whole sign-off runs 43 (partition) and 44
-(top, on the layout of run 40) of the table of runs, at the
+The figures below come from the whole sign-off runs 52 (partition) and 55
+(top, on the layout of run 54) of the table of runs, at the
 sustained workload of the bench at TT, with the memories' power as their
 Liberty views and the Specification, section 7.4, state it (an estimate).
 
 =========================  =====================  ==============================
 Figure                     sbu_part               sbu (four partitions included)
 =========================  =====================  ==============================
-Power at the workload      132.7 mW               626.5 mW
+Power at the workload      132.7 mW               625.7 mW
 Static IR drop, VDD        0.254% (limit 0.3%)    1.975% (limit 2.1%)
 Static IR drop, VSS        0.254% (limit 0.3%)    1.878% (limit 2.1%)
 =========================  =====================  ==============================

@@ -109,8 +109,8 @@ Integration Notes, section 9.
 ========
 
 Three faults of release 1.0 were found after the release. They are repaired
-from commit ``c140dff`` on (``runs/repair_after_release.rst``). The
-partition of the repair is signed off, and the top's sign-off is still open.
+from commit ``c140dff`` on (``runs/repair_after_release.rst``). Both levels
+of the repair are signed off at commit ``1c61c47`` (runs 52 and 55).
 
 - With each row's keys in ascending order the sustained workload takes 11
   slots a row and retires 0.1774 coordinates per cycle at LANES = 4 (0.3067

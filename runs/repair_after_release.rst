@@ -239,6 +239,41 @@ The partition's run 52 (``-j 6 --record``) took 37 minutes and ended in
 **SIGNOFF PASS sbu_part: 28 passed**, with every recorded figure equal to
 that of run 43.
 
+The top's run 55 (``-j 8 --record``) took 3 hours and ended in::
+
+    SIGNOFF PASS sbu: 29 passed; not applicable: frozen, antenna, rebuilt,
+    faults, record
+
+============  =======  ===================================================================
+Check         Verdict  Figure or first item
+============  =======  ===================================================================
+slack         PASS     111 of 111; setup 0.0 ps (func, bist, tap at SS), u_part0/scan_out[0]
+                       into scan_lockup_0_out, a latch that borrows; hold +11.2 ps at FF,
+                       u_dq_acc.east_stage[57] to u_dq_acc.east_stage[61]/SI
+clocks        PASS     49 of 49; clock slew at most 36.9 ps at TT (scan_lockup_1_out/CLK,
+                       limit 60 ps), 0 of 15,186 pins over; port skew 15.4 ps (clk, SS),
+                       clk mean 529.9 ps, axi_clk mean 772.6 ps
+size          PASS     72,249 cells
+bench         PASS     16 of 16, coord_rate 0.2417 in both key orders
+mutants       PASS     30 of 30, control 18 of 20
+coverage      PASS     100% lines and branches
+crossings     PASS     15 of 15
+routing       PASS     0 of 97,654 signal nets open, no violation
+ir            PASS     1.975% VDD, 1.878% VSS (limit 2.1%)
+power         PASS     625.7 mW at the workload (TT)
+drc           PASS     no marker on 448 of the 2,240 windows
+levels        PASS     the partition's report of run 52 says PASS
+============  =======  ===================================================================
+
+The other checks (lock, structure, design, equiv, rtl, gatesim, lvs,
+placement, grid, parasitics, electrical, corners, macros, sdc, constrained,
+exceptions, goals) passed. Runs 52 and 55 wrote their figures to
+``runs/signoff.csv``, which is committed with them: at the top setup
+0.0 ps, hold +11.2 ps, 625.7 mW and 168,149 timed endpoints, against
++46.1 ps, +10.6 ps, 625.7 mW and 166,388 in release 1.0. The recorded
+synthesis count (72,428) counts buffers and ties, which the size check
+sets aside (72,249).
+
 5. Own checks
 =============
 
@@ -309,7 +344,7 @@ axi_clk 733.9 ps and tck 28.6 ps at SS.
 ==============
 
 - The top's whole sign-off has not run on the layouts of runs 45 and 48 to
-  51.
+  51; run 55 signed off the layout of run 54.
 - The clock-path slew at TT was read outside make; the own clock check reads
   SS and FF and reports the slew without judging it, since the constraints
   set no clock-path limit.

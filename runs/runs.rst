@@ -70,4 +70,5 @@ Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   D
 52   sbu_part  sign-off    4       15.0        n/a        8.7       n/a        0     79,737        repair_after_release.rst
 53   sbu       ECO         4       n/a         n/a        11.5      n/a        0     106,547       repair_after_release.rst
 54   sbu       ECO         4       n/a         n/a        11.5      n/a        0     106,547       repair_after_release.rst
+55   sbu       sign-off    4       0.0         n/a        11.2      n/a        0     72,249        repair_after_release.rst
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================

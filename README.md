@@ -18,10 +18,10 @@ side above the strip that holds the top's memories and logic. The routed partiti
 
 ## Status
 
-**The partition is signed off. The top's whole sign-off of the current
-layout (commit `1c61c47`, run 55) has not finished.** Three faults of
-release 1.0 were repaired after it: the stripe queues now hold 16 entries,
-so the sustained workload keeps its rate in any key order (0.2417
+**Both levels are signed off at commit `1c61c47`: SIGNOFF PASS for
+`sbu_part` (run 52, 28 checks) and for `sbu` (run 55, 29 checks).** Three
+faults of release 1.0 were repaired after it: the stripe queues now hold 16
+entries, so the sustained workload keeps its rate in any key order (0.2417
 coordinates per cycle with each row's keys interleaved and in ascending
 order at LANES = 4, 0.4682 in both at LANES = 8); the BIST request from AXI
 changes only at clk edges when axi_rst_n asserts; and the scan chains'
@@ -31,22 +31,22 @@ their bit (`runs/repair_after_release.rst`).
 - `sbu_part` did not change. Its layout is byte for byte that of release
   1.0, and its whole sign-off on commit `1c61c47` ended in SIGNOFF PASS with
   28 checks (run 52), as it had on `ad8aa77` (run 43).
-- `sbu`'s whole sign-off on the layout of run 40 (commit `ad8aa77`) ended
-  in SIGNOFF FAIL (run 44). Setup missed by 0.115 ps at SS from scan_in[19]
-  into an AXI register's scan input, and the clock slew reached 82.9 ps
-  against 60 ps at TT on 72 clock pins: the entry lockup latches, which
-  stood at the partitions' scan inputs far from the leaves they hang on,
-  the exit latches, spread along each partition's scan outputs on the leaf
-  of its clock pin, and that pin itself.
+- `sbu`'s first whole sign-off of the repair, on the layout of run 40
+  (commit `ad8aa77`), ended in SIGNOFF FAIL (run 44): setup missed by
+  0.115 ps at SS from scan_in[19] into an AXI register's scan input, and
+  the clock slew reached 82.9 ps against 60 ps at TT on 72 clock pins, at
+  the lockup latches that stood far from the leaves they hang on and at the
+  partitions' clock pins.
 - Commits `1891610` and `1c61c47` mend both (runs 48 to 54). Each entry
   latch stands beside its launching register, the top register nearest the
   partition's scan input; a partition's 8 exit latches stand by its clock
   pin; a chain with axi_clk registers starts at a clk register; the top's
   layout stages leave out the setup of the scan gates' data inputs, which
   only shift uses; and the scan-mode hold ECO runs at the fast corner alone,
-  as sign-off reads hold. On that layout (run 54) every own check passes, no
-  top register or latch clock pin reads over 45 ps at TT in a flat session
-  of that corner (run outside make), and flat hold at FF is +11.5 ps at the top.
+  as sign-off reads hold. The top's whole sign-off of that layout (run 55)
+  ended in SIGNOFF PASS: clock slew at most 36.9 ps at TT, setup 0.0 ps on
+  a latch that borrows, hold +11.2 ps at FF. Commit `2f6b85c` and later
+  change only checks, records and documents, not the layout.
 
 Release 1.0 (`doc/release.rst`) is commit `3edec5a`, signed off and
 released with runs 35 to 38. Its errata list the three faults. The top's
@@ -60,28 +60,28 @@ The targets and the measured results are compared in this table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition size (planned 70,000) | sign-off size check | 79,737 cells at synthesis, 15,079 registers | partition sign-off, run 43 |
-| Top size (planned 30,000) | sign-off size check | 72,249 cells at synthesis, 15,116 registers | top sign-off, run 44 |
+| Partition size (planned 70,000) | sign-off size check | 79,737 cells at synthesis, 15,079 registers | partition sign-off, run 52 |
+| Top size (planned 30,000) | sign-off size check | 72,249 cells at synthesis, 15,116 registers | top sign-off, run 55 |
 | Outline | 36,952 um2 partition, 219,428 um2 top | 36,952 um2 (129.6 x 285.12 um); 219,428 um2 (555.12 x 395.28 um) | goals, runs 35 and 37 |
 | SLVT share | at most 25% of cells | 14.1% partition, 11.6% top, 13.6% unit (final netlists) | own check, layout of run 54 |
 | Partition setup / hold, sign-off | slack >= 0 | +15.0 ps / +8.7 ps, every mode and corner | partition sign-off, run 52 (as run 43) |
-| Top setup / hold, sign-off | slack >= 0 | 111 of 111 items; 0.0 ps setup (SS, on a latch that borrows), +9.5 ps hold (FF), every mode | top slack check, run 46 on the layout of run 45 (run 44 on the layout of run 40: -0.115 ps) |
+| Top setup / hold, sign-off | slack >= 0 | 111 of 111 items; 0.0 ps setup (SS, on a latch that borrows), +11.2 ps hold (FF), every mode | top sign-off, run 55 |
 | Partition clock latency / skew | 370 ps / 50 ps shares | 291.1 ps / 30.9 ps, port skew 9.8 ps | partition sign-off, run 52 |
-| Top port clocks | port skew within 5% of the period | clk 531.0 ps mean at its 1,672 port registers, port skew 16.4 ps (SS); axi_clk 779.0 ps; clock slew 82.9 ps at TT against 60 ps, **missed** | top sign-off, run 44 |
+| Top port clocks | port skew within 5% of the period | clk 529.9 ps mean at its 1,675 port registers, port skew 15.4 ps (SS); axi_clk 772.6 ps; clock slew at most 36.9 ps at TT (limit 60 ps) | top sign-off, run 55 |
 | Core clock insertion / skew, flat | 650 ps / 120 ps | 578.3 ps max, 72.9 ps skew at SS; 359.9 ps, 58.2 ps at FF | own check, layout of run 54 |
-| Partition IR drop | 0.3% | 0.254% VDD, 0.254% VSS | partition sign-off, run 43 |
-| Top IR drop | 2.1% | 1.975% VDD, 1.878% VSS | top sign-off, run 44 |
-| Power at the workload | none | partition 132.7 mW; top 626.5 mW with its four partitions | sign-off, runs 43 and 44 |
-| Routing | no marker, no open | 0 of 96,207 (partition) and 0 of 97,893 (top) signal nets open, no rule violation; no M1 wire | sign-off, runs 43 and 44 |
-| drc (sampled windows) | no marker | none on 76 of 377 partition windows and on 448 of 2,240 top windows | sign-off, runs 43 and 44 |
+| Partition IR drop | 0.3% | 0.254% VDD, 0.254% VSS | partition sign-off, run 52 |
+| Top IR drop | 2.1% | 1.975% VDD, 1.878% VSS | top sign-off, run 55 |
+| Power at the workload | none | partition 132.7 mW; top 625.7 mW with its four partitions | sign-off, runs 52 and 55 |
+| Routing | no marker, no open | 0 of 96,207 (partition) and 0 of 97,654 (top) signal nets open, no rule violation; no M1 wire | sign-off, runs 52 and 55 |
+| drc (sampled windows) | no marker | none on 76 of 377 partition windows and on 448 of 2,240 top windows | sign-off, runs 52 and 55 |
 | Flat timing over both levels, all five modes | slack >= 0 | SS setup 0.0 ps (a latch that borrows), FF hold +9.1 ps in every mode (+11.5 ps at the top) | own check, layout of run 54, flow's SPEFs |
 | Scan chains | 32, within 2% | 32 of 2,354 to 2,356 flops (spread 0.08%), 70 lockup latches, each on its launching leaf; shift simulation through every chain passes on both final netlists | own checks, layout of run 54 |
 | BIST on the final netlist | clean passes, each fault named | 50 of 50 runs: clean over AXI4-Lite and over the TAP, and one fault in each of the 48 macros, named with its address | own check, layout of run 54 |
 | No unknown control output after reset | all known | passes (four-state run) | own check, layout of run 54 |
-| Equivalence to the RTL | proved | partition and top final netlists EQUIVALENT, scan_en at 0 | own check, layout of run 54; sign-off equiv, runs 52 and 44 |
-| Sustained workload rate | 90% of the lane count's peak, 0.225 at 4 lanes | 0.2417 with each row's keys interleaved and in ascending order; 0.4682 in both orders at LANES = 8 | sign-off bench, runs 43 and 44; `make check-rate-lanes8` |
-| Mutants | 85% of 30, 70% of 20 | partition 29 of 30 (control 18 of 20); top 30 of 30 (control 18 of 20) | sign-off, runs 43 and 44 |
-| Coverage | 90% lines and branches | 100% / 100% in the partition and at the top | sign-off, runs 43 and 44 |
+| Equivalence to the RTL | proved | partition and top final netlists EQUIVALENT, scan_en at 0 | own check, layout of run 54; sign-off equiv, runs 52 and 55 |
+| Sustained workload rate | 90% of the lane count's peak, 0.225 at 4 lanes | 0.2417 with each row's keys interleaved and in ascending order; 0.4682 in both orders at LANES = 8 | sign-off bench, runs 52 and 55; `make check-rate-lanes8` |
+| Mutants | 85% of 30, 70% of 20 | partition 29 of 30 (control 18 of 20); top 30 of 30 (control 18 of 20) | sign-off, runs 52 and 55 |
+| Coverage | 90% lines and branches | 100% / 100% in the partition and at the top | sign-off, runs 52 and 55 |
 | Hand-off views | readable as a chip reads them | 37 files of both levels; readback met in func mode, +12.4 ps setup and +35.6 ps hold at SS, +196.2 ps and +12.5 ps at FF | `make views`, layout of run 54 |
 
 LANES is 4. Trial synthesis gave 114,040 partition cells at LANES = 8 and
@@ -124,8 +124,6 @@ below:
   partition 3), the kv_store cycle counter (partition 91) and the
   partition's BIST done (partition 100). No stimulus that was tried
   reaches them.
-- The top's whole sign-off on the current layout (run 55) has not finished;
-  the last one that ended (run 44, an earlier layout) failed (see Status).
 - The tree builder drives 46 leaf buffers of the clk tree from one BUFx12
   (net clknet_9_12__f_clk) and 39 from another (clknet_9_16__f_clk). Their
   inputs read up to 85.4 ps at SS and 59.9 ps at FF in the own clock check
