@@ -300,10 +300,9 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 
 TOP_ECO_SDC := constraints/sbu_shift.sdc
 
-# Hold is repaired at the fast corner alone, as sign-off reads it. With the
-# slow corner loaded too, the session read the hold of inputs timed from the
-# mean clock arrival up to 11 ps better than a session of the fast corner
-# alone, where one scan input was left at +0.5 ps.
+# Hold is repaired at the fast corner alone, as sign-off reads it: a session
+# with the slow corner loaded too reads the hold of inputs timed from the
+# mean clock arrival better than one of the fast corner alone.
 TOP_ECO_ENV = $(TOP_LAYOUT_ENV) CORNERS=fast FAST_CELL_LIBS="$(FAST_CELL_LIBS)" \
     FAST_MACRO_LIBS="$(TOP_MACRO_LIBS) $(PART)/sbu_part_fast.lib" ECO_SDC=$(TOP_ECO_SDC)
 

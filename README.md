@@ -19,34 +19,21 @@ side above the strip that holds the top's memories and logic. The routed partiti
 ## Status
 
 **Both levels are signed off at commit `1c61c47`: SIGNOFF PASS for
-`sbu_part` (run 52, 28 checks) and for `sbu` (run 55, 29 checks).** Three
-faults of release 1.0 were repaired after it: the stripe queues now hold 16
-entries, so the sustained workload keeps its rate in any key order (0.2417
+`sbu_part` (run 52, 28 checks) and for `sbu` (run 55, 29 checks).** The
+three faults of release 1.0 are repaired: the stripe queues hold 16 entries,
+so the sustained workload keeps its rate in any key order (0.2417
 coordinates per cycle with each row's keys interleaved and in ascending
 order at LANES = 4, 0.4682 in both at LANES = 8); the BIST request from AXI
-changes only at clk edges when axi_rst_n asserts; and the scan chains'
-lockup latches are clocked from the branch of the register that launches
-their bit (`runs/repair_after_release.rst`).
+changes only at clk edges when axi_rst_n asserts; and every scan lockup
+latch is clocked from the leaf of the element that launches its bit and
+stands by that leaf. The repair's runs and their history are in
+`runs/repair_after_release.rst`.
 
-- `sbu_part` did not change. Its layout is byte for byte that of release
-  1.0, and its whole sign-off on commit `1c61c47` ended in SIGNOFF PASS with
-  28 checks (run 52), as it had on `ad8aa77` (run 43).
-- `sbu`'s first whole sign-off of the repair, on the layout of run 40
-  (commit `ad8aa77`), ended in SIGNOFF FAIL (run 44): setup missed by
-  0.115 ps at SS from scan_in[19] into an AXI register's scan input, and
-  the clock slew reached 82.9 ps against 60 ps at TT on 72 clock pins, at
-  the lockup latches that stood far from the leaves they hang on and at the
-  partitions' clock pins.
-- Commits `1891610` and `1c61c47` mend both (runs 48 to 54). Each entry
-  latch stands beside its launching register, the top register nearest the
-  partition's scan input; a partition's 8 exit latches stand by its clock
-  pin; a chain with axi_clk registers starts at a clk register; the top's
-  layout stages leave out the setup of the scan gates' data inputs, which
-  only shift uses; and the scan-mode hold ECO runs at the fast corner alone,
-  as sign-off reads hold. The top's whole sign-off of that layout (run 55)
-  ended in SIGNOFF PASS: clock slew at most 36.9 ps at TT, setup 0.0 ps on
-  a latch that borrows, hold +11.2 ps at FF. Commit `2f6b85c` and later
-  change only checks, records and documents, not the layout.
+- `sbu_part`'s layout is byte for byte that of release 1.0.
+- `sbu`'s sign-off reads a clock slew of at most 36.9 ps at TT (limit
+  60 ps), setup 0.0 ps on a latch that borrows and hold +11.2 ps at FF.
+- Commits after `1c61c47` change checks, records and documents only, not
+  the layout.
 
 Release 1.0 (`doc/release.rst`) is commit `3edec5a`, signed off and
 released with runs 35 to 38. Its errata list the three faults. The top's
