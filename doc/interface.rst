@@ -487,9 +487,10 @@ tile. The top engine sets that length with 1,088 words at 20 operations each
 (21,760 cycles), and the start, the read pipeline and the collection of the
 partition results add 7. At its end BIST_STATUS is written once with
 done = 1 and STATUS bit 2 returns to 0, at one clk edge, the third before the
-first edge at which tile_ready is 1 again. The unit then waits for a first tile,
-as after a core reset (section 8). The macros are left holding test patterns,
-which the unit never uses.
+first edge at which tile_ready is 1 again. If a request reaches the engine at
+the next edge, the new run starts at once and tile_ready stays 0. After the
+last run the unit waits for a first tile, as after a core reset (section 8).
+The macros are left holding test patterns, which the unit never uses.
 
 The result is read in either of two ways:
 
