@@ -7,6 +7,23 @@ source flow/common.tcl
 read_db $stage_dir/route.odb
 set ::clock_tree_built 1
 
+# A route that extraction refused goes on unrepaired, so that the final
+# database and its checks still show what is wrong.
+set repaired [file exists $stage_dir/route.spef]
+set drc_file $stage_dir/eco_drc.rpt
+file copy -force $stage_dir/route_drc.rpt $drc_file
+
+# The parasitics come before the constraints, because the port budgets take
+# their reference register from the clock arrivals at the time the SDC is
+# read. Read the other way round, the arrivals lacked the routed wires and
+# the reference fell on a register 9 ps later than the one that sign-off and
+# the flat check take, so the AXI inputs were repaired to the wrong budget.
+if {$repaired} {
+    foreach corner [sta::scenes] {
+        read_spef -corner [$corner name] $stage_dir/route.spef
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Shift-mode constraints
 # ----------------------------------------------------------------------------
@@ -26,11 +43,6 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
-# A route that extraction refused goes on unrepaired, so that the final
-# database and its checks still show what is wrong.
-set repaired [file exists $stage_dir/route.spef]
-set drc_file $stage_dir/eco_drc.rpt
-file copy -force $stage_dir/route_drc.rpt $drc_file
 # The detailed router lays signal wires from M2 up, as the global router
 # does. M1 keeps only the cells' pins, which it reaches through V1: an M1
 # jog across a pin's arm widens the arm over the cell's own V0, which the
@@ -39,9 +51,6 @@ file copy -force $stage_dir/route_drc.rpt $drc_file
 lassign [split $signal_layers -] bottom_layer top_layer
 
 if {$repaired} {
-    foreach corner [sta::scenes] {
-        read_spef -corner [$corner name] $stage_dir/route.spef
-    }
     report_stage_timing eco_before
 
     # The layout tool repairs hold on extracted parasitics, routes the new
