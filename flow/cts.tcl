@@ -37,8 +37,17 @@ puts "cts.tcl: [llength $memory_clock_pins] memory clock pins taken off $clock_p
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The tree builder sizes the branches of the upper tree by the fanout limit.
+# The limit is meant for the tree alone, since the data nets have none to
+# meet, so it is raised past any net's fanout once the tree stands.
+if {[info exists cts_max_fanout]} {
+    set_max_fanout $cts_max_fanout [current_design]
+}
 clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+if {[info exists cts_max_fanout]} {
+    set_max_fanout [llength [$block getInsts]] [current_design]
+}
 
 # ----------------------------------------------------------------------------
 # Memories on the register tree

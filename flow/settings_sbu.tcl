@@ -124,7 +124,12 @@ set scan_stitch_script     flow/scan_stitch_top.tcl
 # The trunk runs on M7 from the clock pin at the southwest corner, and the
 # tree builder counts each partition's own insertion from its timing view.
 set cts_memory_pattern     {^fake}
-set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Without a fanout limit the tree builder hangs up to 47 leaf buffers on
+# one BUFx12 of the upper tree, whose inputs then read 85 ps at SS. With 16
+# a branch, the trunk wires of about 125 um between the partitions still
+# read up to 76 ps at SS behind a BUFx12, which BUFx16f drives under 60 ps.
+set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_max_fanout         16
 set cts_max_skew           40
 set cts_cluster_size       16
 set cts_cluster_diameter   20
