@@ -115,6 +115,13 @@ trst_n     The TAP enters Test-Logic-Reset with IR = IDCODE and test_mode = 0
 trst_n     The core goes on
 =========  =============================================================================
 
+row_ready, tile_ready, coord_ready and res_valid fall as soon as rst_n
+asserts, between clk edges, and the AXI handshakes as soon as axi_rst_n
+asserts. A partner that goes on clocking through the assertion can then see
+a handshake that the unit never completed. The stream senders and the result
+receiver must therefore be reset by rst_n, or by a reset that asserts no
+later, and the AXI master by axi_rst_n (Interface, section 8).
+
 A transfer may be presented in the first cycle after any reset ends. On the
 streams and on AXI it is taken in the first cycle in which the unit's ready is
 1, which comes a few cycles after the release, so a sender may hold valid
