@@ -29,23 +29,23 @@ and the skew at most 120 ps. Setup uncertainty is 25 ps and hold uncertainty
 
 The clock enters at the southwest corner. The clock tree measures as in this
 table. The flat figures come from the own clock check over both levels with
-the flow's parasitics, on the layout of run 54 of the table of runs. The port
-figures come from the top's sign-off clocks check of run 55 on the same
+the flow's parasitics, on the layout of run 58 of the table of runs. The port
+figures come from the top's sign-off clocks check of run 59 on the same
 layout, over the registers that the port budgets count from.
 
 ======================================  ==========  ==========  ==========
 Figure (core clock, from the clk pin)   SS          TT          FF
 ======================================  ==========  ==========  ==========
-Largest insertion to a register, flat   578.3 ps    not run     359.9 ps
-Skew over all registers, flat           72.9 ps     not run     58.2 ps
-Mean arrival, 1,675 port registers      529.9 ps    398.6 ps    322.9 ps
-Port skew at those registers            15.4 ps     10.7 ps     13.2 ps
+Largest insertion to a register, flat   563.9 ps    not run     357.1 ps
+Skew over all registers, flat           85.6 ps     not run     57.0 ps
+Mean arrival, 1,675 port registers      497.1 ps    380.1 ps    313.8 ps
+Port skew at those registers            10.9 ps     9.8 ps      9.5 ps
 ======================================  ==========  ==========  ==========
 
-A unit's registers are clocked 0.53 ns after its clk pin at SS on average,
+A unit's registers are clocked 0.50 ns after its clk pin at SS on average,
 so the spine must deliver clk to the 16 units with matched arrival at their
 pins; the differences between units add to the skew seen by any path
-between them. axi_clk's mean arrival at its 106 port registers is 772.6 ps
+between them. axi_clk's mean arrival at its 106 port registers is 722.3 ps
 at SS.
 
 axi_clk changes only on rising edges of clk, and each of its high phases lasts
@@ -331,15 +331,15 @@ of the SDC count from the mean clock arrival at the unit's registers. At the
 chip, the registers on the other side of each port must therefore be clocked
 at that arrival, which is what the matched insertion on the spine provides.
 The arrivals written with the views of the current build (``make views`` on
-the layout of run 54 of the table of runs, with the flow's parasitics) are
+the layout of run 58 of the table of runs, with the flow's parasitics) are
 given in this table.
 
 =======  ===========  ===========  ===========
 Clock    SS (ps)      TT (ps)      FF (ps)
 =======  ===========  ===========  ===========
-clk      489.5        370.7        301.9
-axi_clk  733.9        537.8        425.8
-tck      28.6         22.2         18.6
+clk      463.4        357.5        297.3
+axi_clk  691.4        513.6        413.6
+tck      27.0         21.7         18.7
 =======  ===========  ===========  ===========
 
 The divider is inside the model, which times the AXI registers from its clk
@@ -417,15 +417,15 @@ derivation are in the Specification, section 6.
 10.1 Power
 ----------
 
-The figures below come from the whole sign-off runs 52 (partition) and 55
-(top, on the layout of run 54) of the table of runs, at the
+The figures below come from the whole sign-off runs 52 (partition) and 59
+(top, on the layout of run 58) of the table of runs, at the
 sustained workload of the bench at TT, with the memories' power as their
 Liberty views and the Specification, section 7.4, state it (an estimate).
 
 =========================  =====================  ==============================
 Figure                     sbu_part               sbu (four partitions included)
 =========================  =====================  ==============================
-Power at the workload      132.7 mW               625.7 mW
+Power at the workload      132.7 mW               626.3 mW
 Static IR drop, VDD        0.254% (limit 0.3%)    1.975% (limit 2.1%)
 Static IR drop, VSS        0.254% (limit 0.3%)    1.878% (limit 2.1%)
 =========================  =====================  ==============================

@@ -109,8 +109,10 @@ Integration Notes, section 9.
 ========
 
 Three faults of release 1.0 were found after the release. They are repaired
-from commit ``c140dff`` on (``runs/repair_after_release.rst``). Both levels
-of the repair are signed off at commit ``1c61c47`` (runs 52 and 55).
+from commit ``c140dff`` on (``runs/repair_after_release.rst``). The
+partition of the repair is signed off at commit ``1c61c47`` (run 52), and
+the top, with its clock tree rebuilt, at commit ``d046e80`` (run 59,
+``runs/top_clock_fanout.rst``).
 
 - With each row's keys in ascending order the sustained workload takes 11
   slots a row and retires 0.1774 coordinates per cycle at LANES = 4 (0.3067

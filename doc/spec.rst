@@ -822,6 +822,12 @@ Total insertion             650 ps
 Skew                        120 ps  50 ps of it inside a partition, measured flat
 ==========================  ======  ==================================================================
 
+Every net of the top's tree drives at most 16 cells, and its buffers go up
+to BUFx16f, which drives the trunk runs of about 125 um between the
+partitions. No pin of the top's tree, buffer inputs included, then sees
+more than the 60 ps of clock slew that sign-off allows at register clock
+pins, also at SS.
+
 7.4 Static IR drop
 ------------------
 

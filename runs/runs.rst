@@ -71,4 +71,8 @@ Run  Level     Stage       LANES   WNS (ps)    TNS (ps)   Hold      Overflow   D
 53   sbu       ECO         4       n/a         n/a        11.5      n/a        0     106,547       repair_after_release.rst
 54   sbu       ECO         4       n/a         n/a        11.5      n/a        0     106,547       repair_after_release.rst
 55   sbu       sign-off    4       0.0         n/a        11.2      n/a        0     72,249        repair_after_release.rst
+56   sbu       route       4       0.0         0.0        9.4       1 edge     0     105,932       top_clock_fanout.rst
+57   sbu       route       4       0.0         0.0        8.7       24 edges   0     107,108       top_clock_fanout.rst
+58   sbu       ECO         4       n/a         n/a        5.8       n/a        0     107,237       top_clock_fanout.rst
+59   sbu       sign-off    4       0.0         n/a        6.1       n/a        0     72,249        top_clock_fanout.rst
 ===  ========  ==========  ======  ==========  =========  ========  =========  ====  ============  =================================

@@ -1,19 +1,19 @@
 name,figure,value
 sbu,bench_coord_rate,0.2417
 sbu,bench_cycles,67790
-sbu,cell_area_um2,12825.7
+sbu,cell_area_um2,12897.8
 sbu,core_area_um2,215341
 sbu,die_area_um2,219428
 sbu,excepted_endpoints,1364
 sbu,exceptions,18
-sbu,hold_slack_ns,0.011163
+sbu,hold_slack_ns,0.006073
 sbu,max_delays_ns,32.499
 sbu,period_ns,0.833
-sbu,power_mw,625.736
+sbu,power_mw,626.336
 sbu,setup_slack_ns,0
 sbu,synth_cells,72428
 sbu,timed_endpoints,168149
-sbu,wire_length_um,952172
+sbu,wire_length_um,962064
 sbu_part,bench_coord_rate,0.2417
 sbu_part,bench_cycles,67790
 sbu_part,cell_area_um2,12795.7

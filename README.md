@@ -12,14 +12,15 @@ hardened partitions, `sbu_part`, each holding one stripe of 32 keys of a
 
 ![Routed top level](doc/images/sbu_routed.png)
 
-The picture shows the routed top level of run 54: the four partitions side by
+The picture shows the routed top level of run 58: the four partitions side by
 side above the strip that holds the top's memories and logic. The routed partition is
 `doc/images/sbu_part_routed.png`.
 
 ## Status
 
-**Both levels are signed off at commit `1c61c47`: SIGNOFF PASS for
-`sbu_part` (run 52, 28 checks) and for `sbu` (run 55, 29 checks).** The
+**Both levels are signed off: SIGNOFF PASS for `sbu_part` at commit
+`1c61c47` (run 52, 28 checks) and for `sbu` at commit `d046e80` (run 59,
+29 checks).** The
 three faults of release 1.0 are repaired: the stripe queues hold 16 entries,
 so the sustained workload keeps its rate in any key order (0.2417
 coordinates per cycle with each row's keys interleaved and in ascending
@@ -29,11 +30,17 @@ latch is clocked from the leaf of the element that launches its bit and
 stands by that leaf. The repair's runs and their history are in
 `runs/repair_after_release.rst`.
 
-- `sbu_part`'s layout is byte for byte that of release 1.0.
-- `sbu`'s sign-off reads a clock slew of at most 36.9 ps at TT (limit
-  60 ps), setup 0.0 ps on a latch that borrows and hold +11.2 ps at FF.
-- Commits after `1c61c47` change checks, records and documents only, not
-  the layout.
+- `sbu_part`'s layout is byte for byte that of release 1.0, and no later
+  commit changes it.
+- `sbu`'s clock tree was rebuilt at `d046e80` with at most 16 loads a net
+  and BUFx16f on the trunk, so that no pin of the top's tree reads over
+  60 ps of slew at SS (58.3 ps at worst; 85.4 ps before), and the ECO
+  stage reads the routed parasitics before its constraints
+  (`runs/top_clock_fanout.rst`). Its sign-off reads a clock slew of at most
+  31.0 ps at TT (limit 60 ps), setup 0.0 ps on a latch that borrows and
+  hold +6.1 ps at FF.
+- Commits after `d046e80` change documents and records only, not the
+  layout.
 
 Release 1.0 (`doc/release.rst`) is commit `3edec5a`, signed off and
 released with runs 35 to 38. Its errata list the three faults. The top's
@@ -48,28 +55,28 @@ The targets and the measured results are compared in this table.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Partition size (planned 70,000) | sign-off size check | 79,737 cells at synthesis, 15,079 registers | partition sign-off, run 52 |
-| Top size (planned 30,000) | sign-off size check | 72,249 cells at synthesis, 15,116 registers | top sign-off, run 55 |
+| Top size (planned 30,000) | sign-off size check | 72,249 cells at synthesis, 15,116 registers | top sign-off, run 59 |
 | Outline | 36,952 um2 partition, 219,428 um2 top | 36,952 um2 (129.6 x 285.12 um); 219,428 um2 (555.12 x 395.28 um) | goals, runs 35 and 37 |
-| SLVT share | at most 25% of cells | 14.1% partition, 11.6% top, 13.6% unit (final netlists) | own check, layout of run 54 |
+| SLVT share | at most 25% of cells | 14.1% partition, 11.2% top, 13.5% unit (final netlists) | own check, layout of run 58 |
 | Partition setup / hold, sign-off | slack >= 0 | +15.0 ps / +8.7 ps, every mode and corner | partition sign-off, run 52 (as run 43) |
-| Top setup / hold, sign-off | slack >= 0 | 111 of 111 items; 0.0 ps setup (SS, on a latch that borrows), +11.2 ps hold (FF), every mode | top sign-off, run 55 |
+| Top setup / hold, sign-off | slack >= 0 | 111 of 111 items; 0.0 ps setup (SS, on a latch that borrows), +6.1 ps hold (FF, shift; +11.0 ps in func), every mode | top sign-off, run 59 |
 | Partition clock latency / skew | 370 ps / 50 ps shares | 291.1 ps / 30.9 ps, port skew 9.8 ps | partition sign-off, run 52 |
-| Top port clocks | port skew within 5% of the period | clk 529.9 ps mean at its 1,675 port registers, port skew 15.4 ps (SS); axi_clk 772.6 ps; clock slew at most 36.9 ps at TT (limit 60 ps) | top sign-off, run 55 |
-| Core clock insertion / skew, flat | 650 ps / 120 ps | 578.3 ps max, 72.9 ps skew at SS; 359.9 ps, 58.2 ps at FF | own check, layout of run 54 |
+| Top port clocks | port skew within 5% of the period | clk 497.1 ps mean at its 1,675 port registers, port skew 10.9 ps (SS); axi_clk 722.3 ps; clock slew at most 31.0 ps at TT (limit 60 ps) | top sign-off, run 59 |
+| Core clock insertion / skew, flat | 650 ps / 120 ps | 563.9 ps max, 85.6 ps skew at SS; 357.1 ps, 57.0 ps at FF | own check, layout of run 58 |
 | Partition IR drop | 0.3% | 0.254% VDD, 0.254% VSS | partition sign-off, run 52 |
-| Top IR drop | 2.1% | 1.975% VDD, 1.878% VSS | top sign-off, run 55 |
-| Power at the workload | none | partition 132.7 mW; top 625.7 mW with its four partitions | sign-off, runs 52 and 55 |
-| Routing | no marker, no open | 0 of 96,207 (partition) and 0 of 97,654 (top) signal nets open, no rule violation; no M1 wire | sign-off, runs 52 and 55 |
-| drc (sampled windows) | no marker | none on 76 of 377 partition windows and on 448 of 2,240 top windows | sign-off, runs 52 and 55 |
-| Flat timing over both levels, all five modes | slack >= 0 | SS setup 0.0 ps (a latch that borrows), FF hold +9.1 ps in every mode (+11.5 ps at the top) | own check, layout of run 54, flow's SPEFs |
-| Scan chains | 32, within 2% | 32 of 2,354 to 2,356 flops (spread 0.08%), 70 lockup latches, each on its launching leaf; shift simulation through every chain passes on both final netlists | own checks, layout of run 54 |
-| BIST on the final netlist | clean passes, each fault named | 50 of 50 runs: clean over AXI4-Lite and over the TAP, and one fault in each of the 48 macros, named with its address | own check, layout of run 54 |
-| No unknown control output after reset | all known | passes (four-state run) | own check, layout of run 54 |
-| Equivalence to the RTL | proved | partition and top final netlists EQUIVALENT, scan_en at 0 | own check, layout of run 54; sign-off equiv, runs 52 and 55 |
-| Sustained workload rate | 90% of the lane count's peak, 0.225 at 4 lanes | 0.2417 with each row's keys interleaved and in ascending order; 0.4682 in both orders at LANES = 8 | sign-off bench, runs 52 and 55; `make check-rate-lanes8` |
-| Mutants | 85% of 30, 70% of 20 | partition 29 of 30 (control 18 of 20); top 30 of 30 (control 18 of 20) | sign-off, runs 52 and 55 |
-| Coverage | 90% lines and branches | 100% / 100% in the partition and at the top | sign-off, runs 52 and 55 |
-| Hand-off views | readable as a chip reads them | 37 files of both levels; readback met in func mode, +12.4 ps setup and +35.6 ps hold at SS, +196.2 ps and +12.5 ps at FF | `make views`, layout of run 54 |
+| Top IR drop | 2.1% | 1.975% VDD, 1.878% VSS | top sign-off, run 59 |
+| Power at the workload | none | partition 132.7 mW; top 626.3 mW with its four partitions | sign-off, runs 52 and 59 |
+| Routing | no marker, no open | 0 of 96,207 (partition) and 0 of 98,344 (top) signal nets open, no rule violation; no M1 wire | sign-off, runs 52 and 59 |
+| drc (sampled windows) | no marker | none on 76 of 377 partition windows and on 448 of 2,240 top windows | sign-off, runs 52 and 59 |
+| Flat timing over both levels, all five modes | slack >= 0 | SS setup 0.0 ps (a latch that borrows), FF hold +6.0 ps in shift and capture, +9.1 ps in func, bist and tap | own check, layout of run 58, flow's SPEFs |
+| Scan chains | 32, within 2% | 32 of 2,354 to 2,356 flops (spread 0.08%), 70 lockup latches, each on its launching leaf; shift simulation through every chain passes on both final netlists | own checks, layout of run 58 |
+| BIST on the final netlist | clean passes, each fault named | 50 of 50 runs: clean over AXI4-Lite and over the TAP, and one fault in each of the 48 macros, named with its address | own check, layout of run 58 |
+| No unknown control output after reset | all known | passes (four-state run) | own check, layout of run 58 |
+| Equivalence to the RTL | proved | partition and top final netlists EQUIVALENT, scan_en at 0 | own check, layout of run 58; sign-off equiv, runs 52 and 59 |
+| Sustained workload rate | 90% of the lane count's peak, 0.225 at 4 lanes | 0.2417 with each row's keys interleaved and in ascending order; 0.4682 in both orders at LANES = 8 | sign-off bench, runs 52 and 59; `make check-rate-lanes8` |
+| Mutants | 85% of 30, 70% of 20 | partition 29 of 30 (control 18 of 20); top 30 of 30 (control 18 of 20) | sign-off, runs 52 and 59 |
+| Coverage | 90% lines and branches | 100% / 100% in the partition and at the top | sign-off, runs 52 and 59 |
+| Hand-off views | readable as a chip reads them | 37 files of both levels; readback in func mode: +20.7 ps setup and +9.0 ps hold at SS, +204.2 ps setup at FF, and hold missed by 0.6 ps at FF on tms into the TAP (listed under Open) | `make views`, layout of run 58 |
 
 LANES is 4. Trial synthesis gave 114,040 partition cells at LANES = 8 and
 79,841 at LANES = 4 (`runs/flow_first_synthesis.rst`), and LANES is set to
@@ -111,19 +118,19 @@ below:
   partition 3), the kv_store cycle counter (partition 91) and the
   partition's BIST done (partition 100). No stimulus that was tried
   reaches them.
-- The tree builder drives 46 leaf buffers of the clk tree from one BUFx12
-  (net clknet_9_12__f_clk) and 39 from another (clknet_9_16__f_clk). Their
-  inputs read up to 85.4 ps at SS and 59.9 ps at FF in the own clock check
-  on the layout of run 54, and up to 67.5 ps at TT (32 pins over 60 ps) in
-  a flat session of that corner run outside make. Sign-off
-  limits the slew at register and latch clock pins, which stay under 45 ps
-  at TT; the constraints set no clock-path limit, so no check judges these
-  buffer inputs.
-- row_ready, tile_ready, coord_ready and res_valid fall between clk edges
-  when rst_n asserts, and the AXI4-Lite handshakes when axi_rst_n asserts.
-  A partner whose registers these resets do not clear can see such a
-  handshake split. The integration notes do not yet require the partners to
-  be reset with the unit.
+- The partition's clock tree was not rebuilt. The outputs of its memory
+  buffers read up to 67.4 ps at SS (28 pins over 60 ps in the four
+  partitions) in the own clock check on the layout of run 58, and its pins
+  at most 51.3 ps at TT in a flat session of that corner run outside make.
+  The constraints set no clock-path limit, so no check judges them; sign-off
+  limits the register and latch clock pins, at most 31.0 ps at TT.
+- The views' readback misses hold at FF by 0.6 ps on tms into the TAP,
+  where the flat session reads +10.4 ps on the same path. The view's hold
+  arc on tms grew by 10 ps with the new tree, and the readback's chip clock
+  for tck was not traced further.
+- The tree, global route and route stages read their constraints before
+  their parasitics, so their port budgets can count from another reference
+  register than sign-off's, as the ECO stage did before `8e492d8`.
 - The TAP can capture BIST_STATUS while the core reset clears it, and the
   crossing entry for that word gives no reason for the core reset.
 - LANES = 8 runs in RTL simulation only (`make check-rate-lanes8`). The
